@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards). A second review later read the plan and the
+requirements again. Every finding below held for the plan; the fix is in the
+specification and the design. The last column names the testbench run (by its
+``+test`` name) or the flow run that covers the finding, and whether it passes
+is recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Commit on an idle engine. Every root clock gate is shut because ``wake``
+       is low, so the 64 descriptor writes and the seed load are lost and the
+       next query is hashed with the old table. A result held at ``hash_``
+       while the gate closes is taken twice.
+     - serious
+     - ``wake`` rises two cycles before the first descriptor or seed write and
+       stays up through the reload. The root gate also stays open while a
+       result waits at ``hash_``.
+     - ``commit_idle``
+   * - DR-2
+     - Synchronous reset behind closed clock gates. With TVALID, ``wake`` and
+       busy low at a core reset, gated flops see no edge, so
+       ``ingress_tready`` and the valids stay unknown and a beat can be taken
+       during reset.
+     - serious
+     - Every functional gate's enable is forced on during its domain's reset.
+       Port ready and valid outputs are cleared by the synchronized reset
+       itself.
+     - ``core_reset``, four-state run (``rhe_xcheck_tb``)
+   * - DR-3
+     - The ingress slice's gate, enabled by TVALID alone, closes after the last
+       beat of a burst while that beat still sits in the skid register, so the
+       row never reaches its partition.
+     - serious
+     - The slice gate's enable is TVALID or a beat held in the slice, or
+       reset.
+     - ``tlast_full``
+   * - DR-4
+     - Rows started out of order. With a 4 KB row on partition 0, row 5 starts
+       on partition 1 before row 4, and a commit then waits for partition 1 to
+       empty, which needs row 4 first. The AHB bus hangs in wait states.
+     - serious
+     - Rows start strictly in ingress order. A commit stops at the oldest
+       unstarted row and waits only for older rows' hashes.
+     - ``commit_long``
+   * - DR-5
+     - A reset of one domain alone corrupts the settings: a fabric reset in a
+       reload changes seed and table while the core reads them, and a core
+       reset makes the core re-read uncommitted fabric registers.
+     - serious
+     - The core copies seed, table and copy when it takes the request, always
+       finishes a taken commit and keeps the active-copy bit. After a core
+       reset dispatch waits for a new commit.
+     - ``fabric_reset``, ``commit_reset``
+   * - DR-6
+     - The two catalog SRAMs (8.36 x 42 um) do not fit the south strip, whose
+       lower 5 um is the reserve, and the west strip is full.
+     - serious
+     - Catalog SRAMs stacked upright in a 22 um east strip, pins facing the
+       commit logic. Die re-derived at about 319 x 158 um.
+     - top floorplan run and the CI floorplan check
+   * - DR-7
+     - Freeing buffer space only behind the oldest row holds two whole rows,
+       so 4 KB rows of long fields run at about 48 bytes a cycle.
+     - serious
+     - Beats come from a free list and are freed as soon as their words are
+       sent, with a next-beat address per beat.
+     - ``workload`` (``long_field_bytes_per_cycle``)
+   * - DR-8
+     - Descriptors read by schema index while the row holds the fixed columns
+       first. For (INT32, VARCHAR, INT64) the aligner reads the INT64's low
+       bytes as a string length.
+     - serious
+     - Descriptors in row-layout order, each with its 6-bit schema index for
+       the null bit and the combine.
+     - ``mixed`` (model cases with variable columns between fixed ones)
+   * - DR-9
+     - A header cycle of its own makes rows of four 8-byte columns take 5
+       cycles, so the block takes 0.8 rows a cycle.
+     - serious
+     - The header is captured from the next word while the previous row's last
+       column is taken, and the pointer starts at byte 10.
+     - ``workload`` (``short_rows_per_cycle``)
+   * - DR-10
+     - At three lanes a fixed 16-byte step gives the rate of two lanes, and the
+       fixed bar cannot be met at two or three lanes.
+     - serious
+     - The long-field step is 4 x ``HASH_LANES`` bytes, the byte-to-lane
+       mapping is specified for each lane count, and the bar is 98% of
+       16 x ``HASH_LANES``.
+     - model test at 2, 3 and 4 lanes, ``workload``
+   * - DR-11
+     - The 800 ps logic budget left out OCV and the SRAMs' typical-only derate.
+       A stage sized to 800 ps arrives at 965 ps against 896 ps.
+     - serious
+     - Budgets by path class (730, 710, 610 and 670 ps). The descriptor
+       prefetch queue takes the SRAM address out of the aligner's loop.
+     - placed timing at SS at each level, worst paths by class in the run
+       records
+   * - DR-12
+     - The strip revision with tracks started from its new lower edge moves M4
+       tracks by 6 nm and M6 by 10 nm, so every kept pin falls off its track.
+     - serious
+     - The revision keeps the first outline's track origin. The reserve is
+       whole rows (18 at 158 um).
+     - strip revision run and pin comparison (not built yet)
+   * - DR-13
+     - A beat that is not its row's last is freed once its words are sent,
+       before its successor's address is known. With the buffer nearly full
+       the successor is given that same address, its frame entry is
+       overwritten by the next row's beat, and the link skips 64 bytes of the
+       row with no error.
+     - serious
+     - Such a beat is freed only after its link has taken the successor's
+       address. Older rows are complete and still drain, so this cannot
+       deadlock.
+     - ``mixed`` with back-pressure, ``limits``
+   * - DR-14
+     - A fabric reset clears a commit request while the core is still draining
+       for it. The host commits again, and the core's late acknowledge of the
+       old commit is taken as the answer to the new one, which is lost. COMMIT
+       also held the AHB for the whole drain.
+     - serious
+     - The core acknowledges as soon as it has copied the settings, and the
+       COMMIT write completes then. The acknowledge stays high until the
+       reload is done, and COMMIT gets ERROR while it is high.
+     - ``fabric_reset``, ``commit_long``
+   * - DR-15
+     - A core reset during a commit with a swap bit. The active copy returns to
+       0 while the fabric request is still up, so the retried commit swaps to
+       the wrong copy and rows are hashed with the old schema.
+     - serious
+     - COMMIT carries the number of the copy to use instead of a swap bit.
+     - ``commit_reset``
+   * - DR-16
+     - A fabric reset clears the seed and table registers while the request is
+       already in the synchronizer, so the core commits seed 0 and table 0. A
+       catalog write can store cleared data the same way.
+     - serious
+     - Commit values and catalog address and data cross from holding
+       registers that have no reset and load only while request and
+       acknowledge are both low.
+     - ``fabric_reset`` (the narrow timing window is not forced by the bench)
+   * - DR-17
+     - The top's IR-drop analysis has a load only for its own cells and SRAMs,
+       so the drop of the four partitions' current through the top grid is
+       missed and both levels can pass while the total exceeds 3%.
+     - serious
+     - Each partition instance loads the top grid at its own measured
+       full-load power, SRAMs included, for both outlines.
+     - top IR analysis (not built yet)
+   * - DR-18
+     - A core reset in the middle of a row. The plan did not say whether the
+       block drops the rest of the row or the DMA engine abandons it, and the
+       two choices lose or misalign rows.
+     - moderate
+     - The DMA engine abandons the cut row, and its first beat after the reset
+       starts a new row. Stated in the interface document.
+     - ``core_reset``

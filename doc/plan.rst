@@ -1,0 +1,427 @@
+Jeddahite-RHE specification
+===========================
+
+Jeddahite-RHE hashes whole database rows for the offload accelerator. Rows
+arrive from the DMA engine on a 512-bit AXI4-Stream, are held in an 8 KB
+ingress buffer and are dispatched whole, round-robin, to four identical
+partitions. Each partition walks its row one column a cycle, normalizes every
+field, hashes it in ``HASH_LANES`` 32-bit lanes and folds lanes and columns
+into a 64-bit row hash. The top returns the hashes in ingress order on a
+256-bit AXI4-Stream. A 32-bit AHB-Lite slave on the fabric clock holds the
+per-query seed, the table select and a four-table schema catalog. The chip has
+two engines, one per host link, so nothing in the block assumes a single
+instance.
+
+The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV. Ports and registers are specified in the interface document; this
+document gives the function, the pipeline, clocking, reset and the floorplan.
+
+Row format
+----------
+
+A row starts on a beat boundary and ends with TLAST. Bytes are numbered
+little-endian from byte 0 of the first beat.
+
+========  ========  ===========================================================
+bytes     field     meaning
+========  ========  ===========================================================
+0 to 1    length    whole row in bytes, header included (10 to 65,535)
+2 to 9    nulls     bit i set means the column with schema index i is null
+10 on     fixed     the fixed-width columns, in schema order
+then      variable  the variable columns, in schema order, each a 16-bit
+                    length followed by that many bytes
+========  ========  ===========================================================
+
+A null fixed column keeps its slot and its bytes are ignored. A null variable
+column normally has length 0; a non-zero length is honoured for the layout and
+the bytes are ignored.
+
+Because every fixed column precedes every variable one, whatever their schema
+order, the catalog holds each table's descriptors in row-layout order. Each
+descriptor carries the column's 6-bit schema index, which selects the null bit
+and is the index that the combine mixes in.
+
+On the bus, every beat but the last carries 64 valid bytes (TKEEP all ones) and
+the last carries 1 to 64 bytes as a contiguous run from byte 0. The bus length
+of a row is 64 times the beats before the last plus the ones of the last
+TKEEP.
+
+Column descriptors
+------------------
+
+A descriptor is 28 bits, stored in bits 27:0 of a catalog word. Bits 31:28 of
+the word are stored and read back but otherwise ignored.
+
+=======  =========  ===========================================================
+bits     field      meaning
+=======  =========  ===========================================================
+5:0      index      schema column index (null bit and combine index)
+8:6      kind       see the kind table
+9        ascii      fold ASCII case (string kinds)
+10       latin1     fold Latin-1 case (string kinds)
+11       strip      strip trailing spaces (string kinds)
+12       key        column is a member of the hash key
+13       last       last column of the table
+27:14    width      width in bytes of a fixed column, 0 to 16,383
+=======  =========  ===========================================================
+
+====  ===========  ========  ====================================================
+kind  name         width     normalized value
+====  ===========  ========  ====================================================
+0     INT          1,2,4,8   two's complement, sign-extended to 8 bytes
+1     UINT         1,2,4,8   zero-extended to 8 bytes
+2     FLOAT        4, 8      IEEE 754 binary32 or binary64, canonicalized, then
+                             zero-extended to 8 bytes
+3     CHAR         any       string rules
+4     VARCHAR      variable  string rules
+5     BINARY       any       the bytes as they are
+6     VARBINARY    variable  the bytes as they are
+7     (reserved)   --        descriptor error
+====  ===========  ========  ====================================================
+
+A table is the descriptors from entry 0 up to the first with ``last`` set, or
+all 64 if none is set. An INT or UINT column whose width is not 1, 2, 4 or 8, a
+FLOAT column whose width is not 4 or 8, and kind 7 are descriptor errors: every
+row hashed with such a table reports an error. The flags ``ascii``, ``latin1``
+and ``strip`` are read only for CHAR and VARCHAR. Width is read only for the
+fixed kinds 0, 1, 2, 3 and 5.
+
+Normalizer
+----------
+
+Each key column gives a normalized byte string ``N`` of length ``n``.
+
+* Numeric kinds give ``n`` = 8. FLOAT turns -0.0 into +0.0 and every NaN into
+  the canonical quiet NaN (``0x7FC00000`` for binary32,
+  ``0x7FF8000000000000`` for binary64) before the extension. A binary32 value
+  sits in bytes 0 to 3 with bytes 4 to 7 zero.
+* String kinds take the field's bytes. With ``ascii``, bytes 0x41 to 0x5A get
+  0x20 added. With ``latin1``, bytes 0xC0 to 0xDE except 0xD7 get 0x20 added.
+  With ``strip``, trailing 0x20 bytes are removed, so ``n`` is the length up to
+  and including the last byte that is not 0x20. Folding is applied first, and
+  neither fold maps a byte to 0x20.
+* BINARY and VARBINARY take the field's bytes with ``n`` equal to its length.
+
+``N`` is then zero-padded to ``m`` chunks of ``C`` = 4 x ``HASH_LANES`` bytes,
+with ``m = max(1, ceil(n / C))``. An empty string is one chunk of zeros.
+
+A null key column is not hashed at all: its column value is the null token
+``0x4E554C4C4E554C4C``. Columns with ``key`` clear are parsed for the layout
+and checked for errors, but add nothing to the hash.
+
+Hash
+----
+
+All arithmetic is modulo 2^32 on lane words and modulo 2^64 on row values;
+``rotl32`` and ``rotl64`` rotate left. Lanes are numbered 0 to ``L``-1 with
+``L`` = ``HASH_LANES``.
+
+Lane constants::
+
+    LANE_INIT = 0x243F6A88, 0x85A308D3, 0x13198A2E, 0x03707344
+    MIX_1 = 0xCC9E2D51   MIX_2 = 0x1B873593   LANE_ADD = 0xE6546B64
+    COLUMN_MUL = 0x9E3779B97F4A7C15
+    FINAL_MUL_1 = 0xFF51AFD7ED558CCD   FINAL_MUL_2 = 0xC4CEB9FE1A85EC53
+
+Byte to lane mapping. Chunk ``j`` holds bytes ``jC`` to ``jC + C - 1`` of the
+padded string. Lane ``i`` takes the word made of bytes ``jC + 4i`` to
+``jC + 4i + 3``, little-endian. At four lanes a chunk is 16 bytes and lane 2
+takes bytes 8 to 11; at three lanes a chunk is 12 bytes; at two, 8 bytes.
+
+Lane update, for each chunk in order::
+
+    k = rotl32(w * MIX_1, 15) * MIX_2
+    h[i] = rotl32(h[i] ^ k, 13) * 5 + LANE_ADD
+
+At the start of every column, ``h[i] = seed ^ LANE_INIT[i]``.
+
+Column fold, after the column's last chunk::
+
+    a = h[0] ^ rotl32(h[1], 8) ^ ... ^ rotl32(h[L-1], 8(L-1))
+    b = (h[0] + h[1] + ... + h[L-1]) ^ n
+    v = (a << 32) | b
+
+For a null key column ``v`` is the null token. The column index ``x`` (6-bit
+schema index) is then mixed in::
+
+    u = rotl64(v, x) + (x + 1) * COLUMN_MUL
+
+Row combine, for each key column in row-layout order, starting from
+``R = (seed << 32) | (seed ^ 0xFFFFFFFF)``::
+
+    R = rotl64(R, 27) + u
+
+Final avalanche::
+
+    F = R ^ (R >> 33)
+    F = F * FINAL_MUL_1
+    F = F ^ (F >> 33)
+    F = F * FINAL_MUL_2
+    F = F ^ (F >> 33)
+
+The row hash is ``F``. A row with no key column hashes ``R`` as it starts.
+
+Errors
+------
+
+Every ingress row gives exactly one result, in ingress order. A row with any of
+the faults below gives hash 0 with its error bit set.
+
+* The length field differs from the bus length, or is below 10, or the bus
+  length is below 10 or above 65,535.
+* A column runs past the end of the row, or the last column ends before it.
+* A TKEEP pattern other than those in the row format.
+* A descriptor error in the table in use.
+
+A faulty row is still consumed up to TLAST, and the rows after it are hashed
+normally.
+
+Throughput
+----------
+
+A partition takes one column a cycle, or ``C`` bytes of a longer column a
+cycle. A column of ``w`` bytes (data bytes, without a variable column's length
+prefix) takes ``max(1, ceil(w / C))`` cycles. The header costs no cycle of its
+own. A variable column whose length prefix sits in the last byte of a 16-byte
+word costs one more cycle when its data exceeds what the window still holds.
+
+At four lanes a partition takes 16 bytes a cycle on long fields and the block
+64 bytes, the rate of the ingress bus, so 64 GB/s at 1.0 GHz. The workload
+bench measures this on rows of 4 KB holding two variable fields of about 2 KB;
+the bar is 98% of 16 x ``HASH_LANES`` bytes a cycle (62.7 at four lanes). Short
+rows of four 8-byte columns take four cycles a partition, so the block takes
+one row a cycle, again the ingress bus rate of one beat a cycle.
+
+Top
+---
+
+Ingress slice
+  TDATA, TKEEP, TLAST and TVALID go straight into flops at the west edge, and
+  TREADY leaves from a flop. A skid register holds one beat, so TREADY can fall
+  a cycle late. The slice checks the TKEEP pattern and counts each row's
+  beats.
+
+Ingress buffer
+  Eight 128x64 two-port SRAMs form 128 beats of 512 bits. A beat is written to
+  all eight at one address. The SRAMs pair into four banks, bank ``b`` holding
+  bytes 16b to 16b+15 of every beat, each with its own read address. Beats are
+  allocated from a free list. A frame array of flops holds for each beat the
+  address of the row's next beat, a last-beat flag, the last beat's byte count
+  and the row's error flag, so a row's beats form a linked list. A beat that is
+  not its row's last is freed only after its link has taken the successor's
+  address, and a last beat is freed once its words have been sent, so an
+  address is never reused while a link still needs the frame entry that it
+  overwrites.
+
+Dispatcher
+  Row k goes to partition k mod 4. Rows start strictly in ingress order, so row
+  k+1 never starts before row k even when its own link is free. Dispatch is cut
+  through: a row's words are sent as soon as its beats are written. Link ``j``
+  reads bank ``(t + j) mod 4`` in cycle ``t``, so four links read four words a
+  cycle with no conflict; a link that needs another bank waits for its slot,
+  at most three cycles. Only the words that hold row bytes are sent, so a last
+  beat of 10 bytes costs one word.
+
+Links
+  Each link is 128-bit valid/ready with a last flag, a byte count and an error
+  flag, registered at both ends. ``wake`` of a partition rises at least two
+  cycles before its first ``link_valid`` and before the first descriptor or
+  seed write of a reload, and stays up through the reload, so that the
+  partition's root clock gate is open.
+
+Merge
+  Takes partition results in round-robin order, so the order needs no tags,
+  and packs one to four hashes of consecutive rows into a 256-bit beat. It
+  sends whatever consecutive results are ready; it never waits to fill a beat,
+  so the packing depends on timing and only the order is specified. The output
+  is a register slice at the east edge and ``result_tready`` reaches only
+  flops.
+
+Schema catalog
+  Two 256x32 single-port SRAMs hold two copies of the four-table catalog,
+  word ``64t + i`` holding descriptor ``i`` of table ``t``. The host writes the
+  standby copy over AHB-Lite at any time. The active-copy bit lives in the core
+  domain, and the core refuses a write to the active copy, or to the copy of a
+  commit that it has taken and not finished, with an ERROR response, because
+  the reload reads it. While commit needed is set (after a core reset, before
+  the first commit) no copy is in use and both copies can be written.
+
+Commit
+  The host writes SEED and TABLE, then writes COMMIT with the number of the
+  catalog copy to use. The write loads holding registers (seed, table, copy)
+  that have no reset and change only while no request is open, then raises a
+  four-phase request into the core domain. The core copies the held values in
+  the cycle it sees the request and acknowledges at once, and the AHB write
+  completes when the acknowledge arrives. The core then:
+
+  #. stops dispatch at the oldest row not yet started;
+  #. waits until the hash of every older row has left the result port;
+  #. raises ``wake`` on all partitions and waits two cycles;
+  #. makes the chosen copy active, reads the chosen table's 64 descriptors from
+     it and writes them into all four partitions at once, one a cycle, and
+     loads the seed;
+  #. drops ``wake``, clears commit needed and resumes dispatch;
+  #. drops the acknowledge once the request has fallen.
+
+  Rows from that oldest unstarted row on use the new settings. A commit that
+  the core has taken always completes, whatever the fabric domain does. The
+  fabric side shows commit busy from the write until the acknowledge has
+  fallen, refuses COMMIT with ERROR while busy, and raises no new request until
+  then. Software commits on an exact row boundary by waiting for engine idle.
+
+AHB-Lite slave
+  32-bit data, registered HREADYOUT, HRDATA and HRESP. Catalog accesses cross
+  into the core domain by their own four-phase handshake, with address and
+  data in holding registers, and complete with wait states. Holding registers
+  keep what a fabric reset would clear out of a request that is already in
+  the synchronizer.
+
+Partition
+---------
+
+==========  ===================================================================
+stage       function
+==========  ===================================================================
+staging     two 64x64 two-port SRAMs as 64 words of 128 bits (1 KB), written
+            from the link, with each word's last flag, byte count and error in
+            flops, read ahead into a prefetch queue of four words
+aligner     a 32-byte window of two words and a byte pointer. Each cycle it
+            takes one column, or one ``C``-byte chunk of a longer one. For a
+            variable column it reads the 16-bit length at the pointer, so the
+            pointer update is a one-cycle loop by design. The row header is
+            captured from the next word while the previous row's last column is
+            taken, and the pointer then starts at byte 10
+descriptors one 64x28 single-port SRAM with the active table, feeding a
+            descriptor prefetch queue with a registered fill count, so the SRAM
+            address is not in the aligner's loop. Written only by the reload
+normalizer  null token, case folds, trailing-space strip, zero pad, integer
+            extension and float canonicalization
+lanes       ``HASH_LANES`` lanes of 32 bits. The two constant multiplies and the
+            rotate are pipelined; only the lane update is in the loop
+combine     column fold, index mix and row accumulation at one column a cycle,
+            then the final avalanche as a pipeline
+==========  ===================================================================
+
+The trailing-space strip decides a chunk only when the next one arrives. The
+first chunk of a column is held. A later chunk that is all spaces is counted
+and not passed on. A chunk with a byte other than a space releases the held
+chunk, then replays the counted all-space chunks (one stall cycle each), and is
+itself held. At the column end the held chunk is passed on with its trailing
+spaces made zero and the counted chunks are dropped. This gives exactly the
+normalized string of the normalizer section.
+
+Clocks, resets and test
+-----------------------
+
+========== ======== ===========================================================
+clock      period   drives
+========== ======== ===========================================================
+clk_core   1.0 ns   ingress, buffer, dispatch, partitions, merge, catalog,
+                    commit core side
+clk_fabric 2.5 ns   AHB-Lite slave and the fabric side of the crossings
+========== ======== ===========================================================
+
+The clocks are asynchronous. In the shift mode both run at 10 ns with
+``scan_en`` and ``test_mode`` at 1.
+
+Crossings are the commit and catalog handshakes (two-flop synchronizers behind
+a wrapper, the held values as qualified crossings), the status bits, and the
+two resets.
+
+Each reset is synchronized in its own domain, asserted asynchronously and
+released two cycles after its input rises. Flops behind it use the synchronized
+reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+Every functional clock gate's enable is forced on while its domain's
+synchronized reset is asserted, or the gated flops would never see the reset.
+In ``test_mode`` the synchronizer is bypassed so that the tester controls
+reset.
+
+Core reset alone
+  Empties the ingress slice, the buffer, the partitions and the merge, returns
+  the active copy to 0, and holds dispatch with STATUS showing commit needed
+  until the host commits again. The fabric registers are kept. A row cut by
+  the reset is lost; the DMA engine abandons it and starts a new row with its
+  first beat after the reset. While the core is in reset, ``ingress_tready``
+  and ``result_tvalid`` are low, and the AHB-Lite slave answers a catalog or
+  COMMIT access with ERROR. The core side shows itself ready to the fabric
+  eight core cycles after its synchronized reset releases.
+
+Fabric reset alone
+  Clears SEED, TABLE and a request that the core has not yet taken. The core
+  keeps hashing with the settings it has and finishes a commit that it has
+  taken. A request already in the synchronizer may still be taken, and is then
+  carried out with the held values of the COMMIT write. The slave captures
+  each address phase in flops without reset and holds the data phase with wait
+  states until its synchronized reset has released, so a transfer in the first
+  cycle after ``ahb_hresetn`` rises completes normally.
+
+Clock gating
+  A root gate in each partition is enabled from a flop fed by ``wake``, the
+  partition's busy state, a result held at ``hash_`` and reset. Gates in the
+  top serve the ingress slice (TVALID or a beat held in the slice), the
+  dispatcher, the commit logic and the merge, with finer gates on wide
+  pipeline registers. The test enable of every gate is ``scan_en``.
+
+Scan
+  Full scan with ASAP7 SDFH flops, swapped after synthesis by the project's
+  own script and stitched by location. Four chains a partition, chains in the
+  top for each domain; no chain crosses a clock domain or a level, and none
+  ends on a synchronizer's first stage. Every partition chain has its own
+  top-level ``scan_in`` and ``scan_out`` pin.
+
+Floorplan
+---------
+
+The sizes below are the plan's first estimates, at 0.15 um2 a cell on average;
+the run records replace them with measured figures.
+
+* Partition: about 3,600 um2 of cells and 556 um2 of SRAM (two 8.36 x 28.0
+  and one 14.63 x 6.0). At 50% utilization the outline is about 126 x 66 um.
+  Link pins are on its west edge, hash pins on its east edge, and
+  configuration, clock, reset and scan pins on the channel edge, all on M4 and
+  M5. Partitions route and supply up to M5.
+* Block of partitions: 2 x 2 with channels of 10 um, 2 x 126 + 10 = 262 um
+  wide and 2 x 66 + 10 = 142 um high. The bottom row is mirrored (MX) so that
+  every partition's configuration edge faces the horizontal channel.
+* West strip, 35 um: two columns of four ingress SRAMs (4 x 33.6 = 134.4 um
+  each), pins facing a logic column between them that holds the ingress slice,
+  the banks and the dispatcher.
+* East strip, 22 um: the two catalog SRAMs (8.36 x 42 um) stacked upright,
+  pins facing west toward the commit logic, and the merge beside the result
+  pins.
+* South strip, 14 um: the AHB-Lite slave, the crossings, reset and test
+  logic, with the strip reserve below.
+* Die: 35 + 262 + 22 = 319 um by 142 + 14 + 2 = 158 um, about 2:1 and
+  50,400 um2.
+* Strip reserve: the south 3% of the height, rounded up to whole rows of
+  0.27 um: 0.03 x 158 = 4.74 um, so 18 rows (4.86 um). It holds no macro, no
+  partition and no west, east or north pin, only movable top cells and the
+  south pins. The strip revision raises the south edge by the reserve, keeps
+  the first outline's track origin, and re-places only the top's own cells.
+
+Power: M1 rails and M2 followpins, M4 and M5 straps in the partitions with
+pins on M5; the top adds M6 and M7 straps over everything and joins the
+partitions' M5 pins. Static drop is shared 1% to each partition and 2% to the
+top, with 2 mW for each SRAM, and each partition instance loads the top's grid
+at its measured full-load power.
+
+Timing budgets
+--------------
+
+At SS with 5% OCV, 30 ps setup and 8 ps hold uncertainty, a scan flop costs
+about 105 ps clock to output and 44 ps setup, and the derates apply to the
+unshared clock path as well as the data. That leaves about:
+
+==================================  ======
+path class                          logic
+==================================  ======
+inside a partition                  730 ps
+across the partition boundary       710 ps
+after an SRAM read (218 ps access)  610 ps
+into an SRAM pin                    670 ps
+==================================  ======
+
+Port budgets count from the mean clock arrival at the port registers:
+ingress 550 ps outside, results 400 ps, AHB-Lite 1.1 ns of 2.5 ns, test ports
+4.0 ns of 10 ns in shift. The partition's link and hash ports get 0.60 ns
+outside, so its first and last flops sit near its pins.
