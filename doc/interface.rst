@@ -54,7 +54,8 @@ Rows follow the row format of the specification. ``ingress_tready`` comes
 from a flop and may stay high one cycle after the buffer fills, because the
 slice holds one beat. It is low while the core domain is in reset and for
 three cycles after ``rst_core_n`` rises. Before the first commit after a core
-reset the buffer still accepts beats until it is full, but dispatch waits.
+reset the buffer still accepts beats until it is full or holds 16 rows that
+have not started, but dispatch waits.
 
 Result stream (AXI4-Stream master, clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +153,7 @@ the core has taken and not finished
 catalog write to the standby copy             written, OKAY
 catalog read of either copy                   data, OKAY; a read of the copy
                                               that a reload is reading waits
-                                              until the reload is done
+                                              until its 64 reads are done
 COMMIT while commit_busy                      ERROR, nothing changes
 SEED or TABLE written while commit_busy       written; used by the next commit
 COMMIT while rows are in flight               rows already started finish with
@@ -164,14 +165,21 @@ in reset, or in the first four fabric cycles
 after ``rst_core_n`` rises
 SEED, TABLE, ID, STATUS while the core is in  served normally
 reset
-access that is waiting in the core domain     ERROR or OKAY; if OKAY, it was
-when the core is reset                        carried out. A catalog write or a
-                                              COMMIT is safe to repeat
-transfer in the first cycle after             served normally, with up to two
-``ahb_hresetn`` rises                         wait states
+access that is waiting in the core domain     ERROR or OKAY. A catalog write
+when the core is reset                        that got OKAY was carried out. A
+                                              COMMIT that got OKAY is undone by
+                                              the reset, which commit_needed
+                                              shows. Both are safe to repeat
+transfer in the first cycle after             register accesses are served
+``ahb_hresetn`` rises                         normally with up to two wait
+                                              states; catalog and COMMIT
+                                              accesses wait up to seven fabric
+                                              cycles longer
 fabric reset while a COMMIT waits for the     the commit is lost or carried out
 core                                          with the values of its write;
-                                              STATUS shows which
+                                              commit_busy, and active_copy
+                                              where the copy changes, show
+                                              which
 fabric reset after the core has taken a       the commit completes; STATUS
 commit                                        shows commit_busy until it has
 core reset in the middle of a row             the row is lost; the DMA engine

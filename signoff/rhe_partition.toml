@@ -1,0 +1,67 @@
+include = "signoff/rhe_partition.limits.toml"
+design = "designs/rhe_partition.json"
+
+[files]
+synth = "build/rhe_partition/results/asap7/rhe_partition/base/1_2_yosys.v"
+odb = "build/rhe_partition/results/asap7/rhe_partition/base/6_final.odb"
+gds = "build/rhe_partition/results/asap7/rhe_partition/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rhe_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rhe_partition_shift.sdc"]
+
+# PORT BUDGETS
+# The partition's budgets follow from the top's: links and hashes are
+# registered at both ends, so 0.6 ns of the cycle lies outside.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# The top's SRAMs are in the bench's design only.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
