@@ -8,7 +8,7 @@ module rhe_hash_lane
   input  logic state_clk,
   input  logic [31:0] word,
   input  logic [31:0] seed,
-  input  logic start,             // the key at the state stage opens a column
+  input  logic start,             // the record at the second mix opens a column
   output logic [31:0] state
 );
 
@@ -44,6 +44,7 @@ module rhe_hash_lane
   logic [31:0] mix2_carry;
   logic [31:0] mix2_sum_q;
   logic [31:0] mix2_carry_q;
+  logic start_q;
 
   rhe_mul_tree #(.WIDTH(32), .FACTOR(Mix2)) u_mix2 (
     .operand(rotated),
@@ -54,26 +55,40 @@ module rhe_hash_lane
   always_ff @(posedge stage_clk[2]) begin
     mix2_sum_q <= mix2_sum;
     mix2_carry_q <= mix2_carry;
+    start_q <= start;
   end
 
   // KEY
+  // A column start folds the start value into the key and masks the
+  // state, so the loop has no select.
+  logic [31:0] opening;
   logic [31:0] key;
+  logic open;
+
+  assign opening = start_q ? seed ^ LANE_INIT : '0;
 
   always_ff @(posedge stage_clk[3]) begin
-    key <= mix2_sum_q + mix2_carry_q;
+    key <= (mix2_sum_q + mix2_carry_q) ^ opening;
+    open <= !start_q;
   end
 
   // LANE UPDATE
-  logic [31:0] base;
   logic [31:0] mixed;
   logic [31:0] spun;
+  logic [31:0] spun4;
+  logic [31:0] partial;
+  logic [31:0] carries;
 
-  assign base = start ? seed ^ LANE_INIT : state;
-  assign mixed = base ^ key;
+  assign mixed = (state & {32{open}}) ^ key;
   assign spun = {mixed[18:0], mixed[31:19]};
+  assign spun4 = {spun[29:0], 2'b00};
+
+  // h * 5 + LaneAdd in carry-save form
+  assign partial = spun ^ spun4 ^ LaneAdd;
+  assign carries = ((spun & spun4) | (spun & LaneAdd) | (spun4 & LaneAdd)) << 1;
 
   always_ff @(posedge state_clk) begin
-    state <= spun + {spun[29:0], 2'b00} + LaneAdd;
+    state <= partial + carries;
   end
 
 endmodule

@@ -135,7 +135,7 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .advance_next (advance_next),
     .in_valid     (head_valid),
     .take         (take),
     .replay_next  (replay_next),
@@ -178,7 +178,7 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .advance_next (advance_next),
     .seed         (seed),
     .in_valid     (strip_valid),
     .in_data      (strip_data),
@@ -206,6 +206,7 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
   logic column_valid;
   logic [63:0] column_value;
   logic column_present;
+  logic column_open;
   logic column_row_end;
   logic column_row_error;
   logic column_busy;
@@ -214,7 +215,8 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .advance_next (advance_next),
+    .seed         (seed),
     .in_valid     (lane_valid),
     .in_state     (lane_state),
     .in_length    (lane_length),
@@ -227,6 +229,7 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
     .out_valid    (column_valid),
     .out_value    (column_value),
     .out_column   (column_present),
+    .out_open     (column_open),
     .out_row_end  (column_row_end),
     .out_row_error(column_row_error),
     .busy         (column_busy)
@@ -242,11 +245,11 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .advance     (advance),
-    .seed        (seed),
+    .advance_next(advance_next),
     .in_valid    (column_valid),
     .in_value    (column_value),
     .in_column   (column_present),
+    .in_open     (column_open),
     .in_row_end  (column_row_end),
     .in_row_error(column_row_error),
     .out_valid   (row_valid),
@@ -262,17 +265,17 @@ module rhe_hash_unit #(parameter int HASH_LANES = 4) (
   logic avalanche_busy;
 
   rhe_avalanche u_avalanche (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .advance  (advance),
-    .in_valid (row_valid),
-    .in_value (row_value),
-    .in_error (row_error),
-    .out_valid(final_valid),
-    .out_hash (final_hash),
-    .out_error(final_error),
-    .busy     (avalanche_busy)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .advance_next(advance_next),
+    .in_valid    (row_valid),
+    .in_value    (row_value),
+    .in_error    (row_error),
+    .out_valid   (final_valid),
+    .out_hash    (final_hash),
+    .out_error   (final_error),
+    .busy        (avalanche_busy)
   );
 
   // RESULT BUFFER

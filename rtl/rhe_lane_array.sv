@@ -8,7 +8,7 @@ module rhe_lane_array
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic advance,
+  input  logic advance_next,
   input  logic [31:0] seed,
   input  logic in_valid,
   input  logic [32*HASH_LANES-1:0] in_data,
@@ -32,7 +32,19 @@ module rhe_lane_array
   output logic busy
 );
 
-  localparam logic [31:0] LaneInit [4] = '{LaneInit0, LaneInit1, LaneInit2, LaneInit3};
+  localparam logic [4*32-1:0] LaneInits = {LaneInit3, LaneInit2, LaneInit1, LaneInit0};
+
+  // STALL COPY
+  // Each module keeps its own copy of the stall flop to bound its fanout.
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= advance_next;
+    end
+  end
 
   // RECORD PIPELINE
   logic [4:0] valid;
@@ -116,12 +128,12 @@ module rhe_lane_array
   );
 
   for (genvar lane = 0; lane < HASH_LANES; lane++) begin : g_lane
-    rhe_hash_lane #(.LANE_INIT(LaneInit[lane])) u_lane (
+    rhe_hash_lane #(.LANE_INIT(LaneInits[32*lane +: 32])) u_lane (
       .stage_clk(stage_clk[3:0]),
       .state_clk(state_clk),
       .word     (in_data[32*lane +: 32]),
       .seed     (seed),
-      .start    (first[3]),
+      .start    (first[1]),
       .state    (out_state[32*lane +: 32])
     );
   end

@@ -6,7 +6,7 @@ module rhe_space_strip #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic advance,
+  input  logic advance_next,
   input  logic in_valid,
   output logic take,
   output logic replay_next,
@@ -32,6 +32,18 @@ module rhe_space_strip #(
   output logic out_row_error,
   output logic busy
 );
+
+  // STALL COPY
+  // Each module keeps its own copy of the stall flop to bound its fanout.
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= advance_next;
+    end
+  end
 
   // A column holds at most 65,523 bytes, so this many bits count every
   // all-space chunk after the first without wrapping.
@@ -96,11 +108,12 @@ module rhe_space_strip #(
   logic [COUNT_BITS-1:0] trimmed_length;
 
   always_comb begin
-    tail[CHUNK_BYTES-1] = hold_data[8*CHUNK_BYTES-8 +: 8] == 8'h20
-                       || COUNT_BITS'(CHUNK_BYTES - 1) >= hold_length;
-    for (int position = CHUNK_BYTES - 2; position >= 0; position--) begin
-      tail[position] = tail[position+1]
+    logic above;
+    above = 1'b1;
+    for (int position = CHUNK_BYTES - 1; position >= 0; position--) begin
+      tail[position] = above
                     && (hold_data[8*position +: 8] == 8'h20 || COUNT_BITS'(position) >= hold_length);
+      above = tail[position];
     end
   end
 
