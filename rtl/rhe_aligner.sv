@@ -373,17 +373,16 @@ module rhe_aligner
   assign keep_high = window_stay & window_valid_q[1];
   assign lift_word = (keep_low & !window_valid_q[1]) | lift_high;
 
-  always_comb begin
-    for (int word = 0; word < 2; word++) begin
-      for (int position = 0; position < 16; position++) begin
-        word_nonzero[word][position] = word_data[word][8*position +: 8] != 8'd0;
-        word_big[word][position] = word_data[word][8*position +: 8] > 8'(Chunk);
-      end
+  for (genvar word = 0; word < 2; word++) begin : g_word_flags
+    for (genvar position = 0; position < 16; position++) begin : g_position
+      assign word_nonzero[word][position] = word_data[word][8*position +: 8] != 8'd0;
+      assign word_big[word][position] = word_data[word][8*position +: 8] > 8'(Chunk);
     end
-    for (int spot = 0; spot < 16; spot++) begin
-      upper_reach[spot] = reach_of(6'(spot + 2) + 6'(window_q[1][8*spot +: CountBits]));
-      word_reach[spot] = reach_of(6'(spot + 2) + 6'(word_data[0][8*spot +: CountBits]));
-    end
+  end
+
+  for (genvar spot = 0; spot < 16; spot++) begin : g_reach
+    assign upper_reach[spot] = reach_of(6'(spot + 2) + 6'(window_q[1][8*spot +: CountBits]));
+    assign word_reach[spot] = reach_of(6'(spot + 2) + 6'(word_data[0][8*spot +: CountBits]));
   end
 
   always_comb begin

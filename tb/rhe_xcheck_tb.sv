@@ -103,7 +103,7 @@ module rhe_xcheck_tb;
   task fail(input string reason);
     begin
       $display("XCHECK FAIL %0s at %0.1f ns", reason, $realtime);
-      $finish;
+      $finish(0);
     end
   endtask
 
@@ -169,10 +169,10 @@ module rhe_xcheck_tb;
     integer beats;
     integer beat;
     begin
-      first = row_mem[row][15:0];
-      beats = row_mem[row][31:16];
+      first = {16'd0, row_mem[row][15:0]};
+      beats = {16'd0, row_mem[row][31:16]};
+      @(negedge clk_core);
       for (beat = 0; beat < beats; beat = beat + 1) begin
-        @(negedge clk_core);
         {ingress_tlast, ingress_tkeep, ingress_tdata} = beat_mem[first+beat][576:0];
         ingress_tvalid = 1'b1;
         @(negedge clk_core);
@@ -204,7 +204,8 @@ module rhe_xcheck_tb;
     copy = settings_mem[2] & 1;
     table_index = settings_mem[1] & 3;
     for (entry = 0; entry < 64; entry = entry + 1)
-      ahb_access(1'b1, (copy ? AddrCatalog1 : AddrCatalog0) + 4 * (64 * table_index + entry),
+      ahb_access(1'b1,
+                 (copy[0] ? AddrCatalog1 : AddrCatalog0) + 12'(4 * (64 * table_index + entry)),
                  catalog_mem[256*copy+64*table_index+entry], unused);
     ahb_access(1'b1, AddrSeed, settings_mem[0], unused);
     ahb_access(1'b1, AddrTable, settings_mem[1], unused);
@@ -225,7 +226,7 @@ module rhe_xcheck_tb;
                      result_tuser[0], result_a_mem[0]));
     repeat (100) @(posedge clk_core);
     $display("XCHECK PASS");
-    $finish;
+    $finish(0);
   end
 
 endmodule
