@@ -1,0 +1,122 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(CURDIR)/build
+PYTHON    ?= python3
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on make's command
+# line. DFFHQx4 has no scan twin. RVT is read for the clock gate that the RTL
+# instantiates, but is not mapped to.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# Early abstracts of the partition come from placement until it is routed.
+ABSTRACT_SOURCE ?= 3_place
+
+LEVELS := rhe_partition rhe_top
+STAGES := synth floorplan place cts route final
+
+PARTITION_RESULTS := $(BUILD_DIR)/rhe_partition/results/asap7/rhe_partition/base
+
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  PARTITION_RESULTS=$(PARTITION_RESULTS) \
+  'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+orfs_value = $(patsubst $(2):%,%,$(shell $(call orfs,$(1)) print-$(2) 2>/dev/null | grep '^$(2):'))
+
+# STAGE KEYS
+# Each stage runs when its key differs from the one stored after its last
+# run. A key covers the previous stage's key, the stage's sections of the
+# level's config.mk, the hooks those sections name and the stage's own input
+# files, by content, so dates alone never rerun a stage.
+synth_sections     := SOURCES,MACROS,CORNERS,SYNTHESIS,SCAN
+floorplan_sections := FLOORPLAN
+place_sections     := PLACEMENT
+cts_sections       := CLOCK TREE
+route_sections     := ROUTING
+final_sections     := FINISH
+
+synth_targets     := do-yosys-canonicalize do-yosys do-1_synth
+floorplan_targets := do-floorplan
+place_targets     := do-place
+cts_targets       := do-cts
+route_targets     := do-route
+final_targets     := do-finish do-gds
+
+# The scan swap runs on the synthesized database before any SDC is read.
+SCAN_REPLACE := $(CURDIR)/flow/scripts/scan_replace.tcl
+synth_after := RUN_SCRIPT=$(SCAN_REPLACE) RUN_LOG_NAME_STEM=1_3_scan_replace run
+
+synth_previous     :=
+floorplan_previous := synth
+place_previous     := floorplan
+cts_previous       := place
+route_previous     := cts
+final_previous     := route
+
+synth_files = $(SCAN_REPLACE) $(call orfs_value,$(1),VERILOG_FILES) $(call orfs_value,$(1),SDC_FILE) \
+  $(call orfs_value,$(1),ADDITIONAL_LEFS) $(call orfs_value,$(1),ADDITIONAL_LIBS)
+
+keys = $(BUILD_DIR)/$(1)/keys
+
+# $(1) level, $(2) stage
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $($(2)_previous),$(1)-$($(2)_previous))
+	@mkdir -p $(call keys,$(1))
+	@key=$$$$($(PYTHON) scripts/stage_key.py --config flow/$(1)/config.mk \
+	    --sections '$($(2)_sections)' \
+	    $(if $($(2)_previous),--previous $(call keys,$(1))/$($(2)_previous)) \
+	    --extra '$(DONT_USE_CELLS)' \
+	    --files $(if $(filter synth,$(2)),$$(call synth_files,$(1)))) || exit 1; \
+	if [ "$$$$key" = "$$$$(cat $(call keys,$(1))/$(2) 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): up to date ($$$$key)"; \
+	else \
+	  rm -f $(call keys,$(1))/$(2); \
+	  $(call orfs,$(1)) $($(2)_targets) && \
+	  $(if $($(2)_after),$(call orfs,$(1)) $($(2)_after) &&) \
+	  echo $$$$key > $(call keys,$(1))/$(2); \
+	fi
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# PARTITION ABSTRACT
+# One session a corner: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top.
+.PHONY: rhe_partition-abstract
+rhe_partition-abstract: rhe_partition-$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
+	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_partition/config.mk \
+	    --sections FINISH --previous $(call keys,rhe_partition)/$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place) \
+	    --extra '$(ABSTRACT_SOURCE)') || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_partition)/abstract 2>/dev/null)" ]; then \
+	  echo "rhe_partition abstract: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_partition)/abstract; \
+	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract && \
+	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract && \
+	  echo $$key > $(call keys,rhe_partition)/abstract; \
+	fi
+
+rhe_top-synth: rhe_partition-abstract
+
+.PHONY: $(STAGES)
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(level)-$(stage))))
+
+# STAGE REPORT
+# Cells, utilization, slow-corner paths by class, a global-route congestion
+# estimate and a picture of one stage's database; the log lands in the level's
+# logs as report_<stage>.log.
+REPORT_STAGE ?= 3_place
+
+define report_rule
+.PHONY: $(1)-report
+$(1)-report:
+	@mkdir -p $(BUILD_DIR)/$(1)/images
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) REPORT_STAGE=$(REPORT_STAGE) \
+	  REPORT_IMAGE=$(BUILD_DIR)/$(1)/images/$(REPORT_STAGE).png \
+	  RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))

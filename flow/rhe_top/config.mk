@@ -1,0 +1,109 @@
+export DESIGN_NAME = rhe_top
+export PLATFORM    = asap7
+
+PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+TOP_DIR       := $(PROJECT_DIR)/flow/rhe_top
+
+# SOURCES
+# The partition enters as a hardened block from its own run: synthesis takes
+# its ports from its Liberty, placement its outline and pins from its LEF.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/rtl/, \
+  rhe_pkg.sv \
+  rhe_top.sv \
+  rhe_reset_sync.sv \
+  rhe_sync.sv \
+  rhe_ingress.sv \
+  rhe_ingress_slice.sv \
+  rhe_ingress_buffer.sv \
+  rhe_free_list.sv \
+  rhe_frame_array.sv \
+  rhe_row_queue.sv \
+  rhe_dispatcher.sv \
+  rhe_link_port.sv \
+  rhe_merge.sv \
+  rhe_commit.sv \
+  rhe_catalog.sv \
+  rhe_ahb_slave.sv \
+  rhe_sram_128x64_2p.sv \
+  rhe_sram_256x32_1p.sv \
+  rhe_clock_gate.sv)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rhe_top_func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# MACROS
+PARTITION_RESULTS ?= $(PROJECT_DIR)/build/rhe_partition/results/asap7/rhe_partition/base
+MACROS = fakeregfile_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+  $(PARTITION_RESULTS)/rhe_partition.lef
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+  $(PARTITION_RESULTS)/rhe_partition_slow.lib
+
+# CORNERS
+# The SRAMs have a typical view only; it stands in at both corners. Each
+# partition view was written in a session of its own corner.
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+  $(PARTITION_RESULTS)/rhe_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+  $(PARTITION_RESULTS)/rhe_partition_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# SYNTHESIS
+# As in the partition: LVT first, RVT read for the wrapper's clock gate.
+export ASAP7_USE_VT   = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# SCAN
+# Flops left out of the scan swap: reset-retiming and synchronizer first
+# stages, which no chain may pass through.
+export SCAN_EXCLUDE = *reset_first_q* *meta_q*
+
+# FLOORPLAN
+# The plan's derivation with the partition's measured outline: west strip,
+# two partitions across a channel, east strip; south strip, two partitions
+# and a channel, 2 um to the north edge; plus one grid step each way (0.432
+# and 2.16 um), which the core loses when it snaps to rows and tracks. The
+# strip revision sets the outline itself.
+PARTITION_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_RESULTS)/rhe_partition.lef)
+export FLOORPLAN_OUTLINE ?= $(shell echo $(PARTITION_SIZE) | awk '{ printf "0 0 %.3f %.3f", \
+  $(WEST_STRIP) + 2 * $$1 + $(PARTITION_CHANNEL) + $(EAST_STRIP) + 0.432, \
+  $(SOUTH_STRIP) + 2 * $$2 + $(PARTITION_CHANNEL) + 2.0 + 2.16 }')
+export FLOORPLAN_MARGIN   = 1.08
+export WEST_STRIP         = 35.0
+export EAST_STRIP         = 22.0
+export SOUTH_STRIP        = 14.0
+export PARTITION_CHANNEL  = 10.0
+export STRIP_RESERVE_ROWS = 18
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export PRE_IO_PLACEMENT_TCL  = $(TOP_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS           = clk_core {16 17 18 19} clk_fabric {20}
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTING
+# The kit's technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
+
+# FINISH
+# The fake SRAMs have no layout, so the GDS merge must accept empty cells.
+export GDS_ALLOW_EMPTY = fake.*

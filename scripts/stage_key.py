@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import pathlib
+import re
+import sys
+
+SECTION = re.compile(r"^# ([A-Z][A-Z ]+)$")
+HOOK = re.compile(r"/([\w.-]+\.tcl)\b")
+
+
+def sections(config, wanted):
+    text, current = [], None
+    for line in config.read_text().splitlines():
+        match = SECTION.match(line)
+        if match:
+            current = match.group(1)
+        # Comments and blank lines change no result.
+        if current in wanted and (match or line.strip() and not line.lstrip().startswith("#")):
+            text.append(line)
+    missing = wanted - {SECTION.match(l).group(1) for l in text if SECTION.match(l)}
+    if missing:
+        sys.exit(f"stage_key: {config} has no section {', '.join(sorted(missing))}")
+    return "\n".join(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", type=pathlib.Path, required=True)
+    parser.add_argument("--sections", required=True)
+    parser.add_argument("--previous", type=pathlib.Path)
+    parser.add_argument("--files", nargs="*", default=[])
+    parser.add_argument("--extra", default="")
+    args = parser.parse_args()
+
+    digest = hashlib.sha256()
+    if args.previous:
+        if not args.previous.exists():
+            sys.exit(f"stage_key: {args.previous} is missing; run the stage before")
+        digest.update(args.previous.read_bytes())
+    text = sections(args.config, set(args.sections.split(",")))
+    digest.update(text.encode())
+    digest.update(args.extra.encode())
+
+    search = [args.config.parent, args.config.parent.parent / "scripts"]
+    hooks = []
+    for name in sorted(set(HOOK.findall(text))):
+        found = [d / name for d in search if (d / name).exists()]
+        if not found:
+            sys.exit(f"stage_key: hook {name} named in {args.config} not found")
+        hooks.append(found[0])
+    for path in hooks + [pathlib.Path(f) for f in args.files]:
+        digest.update(str(path.name).encode())
+        digest.update(path.read_bytes())
+    print(digest.hexdigest()[:20])
+
+
+if __name__ == "__main__":
+    main()
