@@ -35,6 +35,7 @@ module rhe_dispatcher (
   logic [3:0] link_active;
   logic [3:0] link_read_enable;
   logic [6:0] link_read_address [4];
+  logic [6:0] link_lookup_next [4];
   logic [3:0] link_release;
   logic [6:0] link_release_address [4];
 
@@ -74,6 +75,8 @@ module rhe_dispatcher (
       .row_pending    (link_pending[link]),
       .read_enable    (link_read_enable[link]),
       .read_address   (link_read_address[link]),
+      .lookup_next    (link_lookup_next[link]),
+      .lookup_address (lookup_address),
       .frame_known    (frame_known),
       .frame_last     (frame_last),
       .frame_link     (frame_link),
@@ -91,18 +94,24 @@ module rhe_dispatcher (
     );
   end
 
-  // BANK READ PORTS
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_enable[bank] = link_read_enable[2'(bank) - phase];
-      read_address[7*bank +: 7] = link_read_address[2'(bank) - phase];
-    end
+  // FRAME LOOKUP
+  // The one lookup port serves the link in its bank 0 slot, from an address
+  // registered in that link's bank 3 slot.
+  assign lookup_link = 2'd0 - phase;
+
+  always_ff @(posedge control_clk) begin
+    lookup_address <= link_lookup_next[2'd3 - phase];
   end
 
-  // FRAME LOOKUP
-  // The one lookup port serves the link in its bank 0 slot.
-  assign lookup_link = 2'd0 - phase;
-  assign lookup_address = link_read_address[lookup_link];
+  // BANK READ PORTS
+  // Bank 0 is read at the lookup address, the only address a link enters a beat at.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      read_enable[bank] = link_read_enable[2'(bank) - phase];
+    read_address[6:0] = lookup_address;
+    for (int bank = 1; bank < 4; bank++)
+      read_address[7*bank +: 7] = link_read_address[2'(bank) - phase];
+  end
 
   // RELEASE
   // Only the link in its bank 0 slot may release.

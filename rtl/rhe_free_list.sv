@@ -15,8 +15,8 @@ module rhe_free_list (
   logic [127:0] chosen;
   logic [127:0] reserved;
   logic [127:0] released;
-  logic [127:0] candidate;
-  logic [127:0] allocated;
+  logic [7:0] used;                     // beats allocated and not yet released
+  logic [7:0] used_next;
 
   logic [15:0] group_any;
   logic [7:0] group_lowest [16];
@@ -87,15 +87,17 @@ module rhe_free_list (
   end
 
   // ALL FREE
-  // Registered from the next state, so it is exact in every cycle and reaches the port from a flop.
-  assign candidate = allocate_valid ? (128'd1 << allocate_address) : 128'd0;
-  assign allocated = allocate ? candidate : 128'd0;
+  // Registered from the next count, so it is exact in every cycle and reaches the port from a flop.
+  assign used_next = used + {7'd0, allocate} - {7'd0, release_valid};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      used <= 8'd0;
       all_free <= 1'b1;
-    else
-      all_free <= &(((free_map | candidate) & ~allocated) | released);
+    end else begin
+      used <= used_next;
+      all_free <= (used_next == 8'd0);
+    end
   end
 
 endmodule

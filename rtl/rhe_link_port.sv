@@ -9,7 +9,9 @@ module rhe_link_port (
   input  logic [6:0] row_address,
   output logic row_pending,
   output logic read_enable,
-  output logic [6:0] read_address,      // also the frame lookup in bank 0 slots
+  output logic [6:0] read_address,      // in bank 1 to 3 slots
+  output logic [6:0] lookup_next,       // address of the next bank 0 slot, in bank 3 slots
+  input  logic [6:0] lookup_address,    // registered lookup_next, in bank 0 slots
   input  logic frame_known,
   input  logic frame_last,
   input  logic [6:0] frame_link,
@@ -62,7 +64,6 @@ module rhe_link_port (
   logic start;
   logic move;
   logic enter;
-  logic [6:0] target;
   logic in_beat;
   logic [1:0] words_top;
   logic word_present;
@@ -78,7 +79,9 @@ module rhe_link_port (
   logic out_fill;
   logic skid_fill;
   logic pending_next;
+  logic [6:0] pending_address_next;
   logic busy_next;
+  logic successor_next;
   logic out_valid_next;
   logic skid_valid_next;
   logic out_enable;
@@ -91,7 +94,6 @@ module rhe_link_port (
   assign start = at_zero & ~busy & pending_valid;
   assign move = at_zero & busy & ahead & info_known;
   assign enter = start | move;
-  assign target = busy ? info_link : pending_address;
   assign in_beat = busy & ~ahead & (word == slot_bank);
   assign words_top = info_last ? info_link[5:4] : 2'd3;
   assign word_present = (slot_bank <= words_top);
@@ -107,13 +109,22 @@ module rhe_link_port (
   assign row_done = beat_done & info_last;
 
   // The bank is read whenever the link wants the word, and a read without room is simply not landed.
+  // Bank 0 is read only on entering a beat, at the registered lookup address.
   assign read_enable = want;
-  assign read_address = enter ? target : address;
-  assign info_load = at_zero & (issue | ~enter);
+  assign read_address = address;
+  assign info_load = at_zero & (enter ? issue : busy & ~info_known);
 
   // ROW AND BEAT REGISTERS
   assign pending_next = row_take | (pending_valid & ~(issue & start));
   assign busy_next = (issue & enter) | (busy & ~row_done);
+
+  // NEXT LOOKUP
+  // Chosen in the bank 3 slot, where busy can only fall and info and address hold.
+  // A known successor is looked up even before the beat is done, since its info is loaded only on a move.
+  // A row in its last beat can only be followed by a start.
+  assign pending_address_next = row_take ? row_address : pending_address;
+  assign successor_next = busy & ~(info_known & info_last);
+  assign lookup_next = successor_next ? (info_known ? info_link : address) : pending_address_next;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -137,7 +148,7 @@ module rhe_link_port (
     if (row_take)
       pending_address <= row_address;
     if (issue & enter)
-      address <= target;
+      address <= lookup_address;
     if (issue)
       word <= enter ? 2'd1 : slot_bank + 2'd1;
     if (info_load) begin

@@ -18,7 +18,8 @@ proc microns { value } {
 # An instance's M4 and M5 tracks must land on the top's. Tracks sit at
 # offset + k * pitch from the die origin at both levels, so an R0 or MY copy
 # needs an origin on the pitch, and an MX copy an origin at
-# 2 * offset - height on the pitch.
+# 2 * offset - height on the pitch. The origin is snapped down, never up, so
+# that a channel measured from a placed neighbour never grows.
 proc place_on_track { inst x y orient } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -29,8 +30,8 @@ proc place_on_track { inst x y orient } {
   set offset_y [expr { [lindex $m4_tracks 0] % $pitch_y }]
   set height [[$inst getMaster] getHeight]
   set base_y [expr { $orient eq "MX" ? 2 * $offset_y - $height : 0 }]
-  set x [expr { $pitch_x * round(double($x) / $pitch_x) }]
-  set y [expr { $base_y + $pitch_y * round(double($y - $base_y) / $pitch_y) }]
+  set x [expr { $pitch_x * int(floor(double($x) / $pitch_x)) }]
+  set y [expr { $base_y + $pitch_y * int(floor(double($y - $base_y) / $pitch_y)) }]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -67,13 +68,20 @@ if { $block_ux > [$die xMax] - [microns $::env(EAST_STRIP)] || $block_uy > [$cor
     [expr { ($block_ux - [$die xMin]) / double($dbu) + $::env(EAST_STRIP) }] \
     [expr { ($block_uy - [$die yMin]) / double($dbu) + [$die yMax] / double($dbu) - [$core yMax] / double($dbu) }]]
 }
+# The second column and row are measured from the placed neighbour, so that
+# both channels stay within their width after the track snap.
 foreach inst $partitions index {0 1 2 3} {
   set column [expr { $index % 2 }]
   set row [expr { $index / 2 }]
-  place_on_track $inst \
-    [expr { $block_lx + $column * ($partition_width + $channel) }] \
-    [expr { $block_ly + $row * ($partition_height + $channel) }] \
-    [expr { $row == 0 ? "MX" : "R0" }]
+  set x $block_lx
+  set y $block_ly
+  if { $column == 1 } {
+    set x [expr { [[[lindex $partitions [expr { $index - 1 }]] getBBox] xMax] + $channel }]
+  }
+  if { $row == 1 } {
+    set y [expr { [[[lindex $partitions [expr { $index - 2 }]] getBBox] yMax] + $channel }]
+  }
+  place_on_track $inst $x $y [expr { $row == 0 ? "MX" : "R0" }]
 }
 
 # INGRESS SRAMS
