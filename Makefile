@@ -82,13 +82,25 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
+# GLOBAL PLACEMENT
+# The partition through ORFS's global placement only, where CI gates it. Its
+# inputs are the place stage's, so a later place stage still runs whole.
+place_gp_sections := PLACEMENT
+place_gp_targets  := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+place_gp_previous := floorplan
+
+$(eval $(call stage_rule,rhe_partition,place_gp))
+
 # PARTITION ABSTRACT
 # One session a corner: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the top.
+# clock-to-output and hide hold misses at the top. ABSTRACT_SOURCE=3_3_place_gp
+# serves the top's early checks.
+abstract_stage = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,$(if $(filter 3_3_place_gp,$(ABSTRACT_SOURCE)),place_gp,place))
+
 .PHONY: rhe_partition-abstract
-rhe_partition-abstract: rhe_partition-$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
+rhe_partition-abstract: rhe_partition-$(abstract_stage)
 	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_partition/config.mk \
-	    --sections FINISH --previous $(call keys,rhe_partition)/$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place) \
+	    --sections FINISH --previous $(call keys,rhe_partition)/$(abstract_stage) \
 	    --extra '$(ABSTRACT_SOURCE)') || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_partition)/abstract 2>/dev/null)" ]; then \
 	  echo "rhe_partition abstract: up to date ($$key)"; \
@@ -96,6 +108,7 @@ rhe_partition-abstract: rhe_partition-$(if $(filter 6_final,$(ABSTRACT_SOURCE)),
 	  rm -f $(call keys,rhe_partition)/abstract; \
 	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract && \
 	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract && \
+	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract && \
 	  echo $$key > $(call keys,rhe_partition)/abstract; \
 	fi
 
@@ -120,3 +133,43 @@ $(1)-report:
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
+
+# PLACEMENT GATES
+# Held on the partition after global placement in CI; CHECK_LEVEL and
+# CHECK_ODB (a stage's file in the results, or a path) select another
+# database. The openroad run ends in a pipe, so a gate passes only on its
+# own PASS line.
+CHECK_LEVEL ?= rhe_partition
+CHECK_ODB   ?= 3_3_place_gp.odb
+
+define check_rule
+.PHONY: check-$(1)
+check-$(1):
+	@rm -f $(BUILD_DIR)/$(CHECK_LEVEL)/logs/asap7/$(CHECK_LEVEL)/base/check_$(1).log
+	$(call orfs,$(CHECK_LEVEL)) CHECK_ODB=$(CHECK_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_$(1).tcl RUN_LOG_NAME_STEM=check_$(1) run
+	@grep -qx '$(2) CHECK PASS' $(BUILD_DIR)/$(CHECK_LEVEL)/logs/asap7/$(CHECK_LEVEL)/base/check_$(1).log
+endef
+
+$(eval $(call check_rule,placed,PLACED))
+$(eval $(call check_rule,floorplan,FLOORPLAN))
+
+# CI
+# From a clean checkout: the model, the sign-off groups that need no layout,
+# the partition through global placement with its gates, both levels'
+# constraints on their early databases, and the X check. A sign-off run that
+# ends OPEN or PARTIAL exits 0.
+CI_CORES := 8
+
+.PHONY: ci
+ci:
+	$(PYTHON) model/test_model.py
+	signoff run signoff/rhe_partition.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_rhe_partition
+	signoff run signoff/rhe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_rhe_top
+	$(MAKE) NUM_CORES=$(CI_CORES) rhe_partition-place_gp
+	$(MAKE) NUM_CORES=$(CI_CORES) CHECK_LEVEL=rhe_partition CHECK_ODB=3_3_place_gp.odb check-placed
+	$(MAKE) NUM_CORES=$(CI_CORES) CHECK_LEVEL=rhe_partition CHECK_ODB=3_3_place_gp.odb check-floorplan
+	signoff run signoff/rhe_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb --out $(BUILD_DIR)/signoff/early_rhe_partition
+	$(MAKE) NUM_CORES=$(CI_CORES) ABSTRACT_SOURCE=3_3_place_gp rhe_top-synth
+	signoff run signoff/rhe_top.toml --early $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base/1_2_yosys.v --out $(BUILD_DIR)/signoff/early_rhe_top
+	scripts/xcheck.sh

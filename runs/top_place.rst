@@ -6,7 +6,7 @@ with the partition as a hardened block from its early abstract (LEF and
 Liberty written from the placed partition, one corner a session).
 
 First run: RTL of commit ``7bc36d0``, flow of commit ``af2759a``. Second
-run: RTL and flow of commit ``6a4f1bb``.
+run: RTL and flow of commit ``096538e``.
 
 First run
 ---------

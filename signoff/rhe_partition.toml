@@ -65,3 +65,20 @@ reason = "scan flops are swapped in after synthesis and the chains stitched afte
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# FAULTS
+# The placement gates on the global-placement database, as CI runs them.
+[[fault]]
+name = "placed_supply_cut"
+build = "openroad -exit -no_init -no_splash tests/faults/placed_supply_cut.tcl"
+command = "make check-placed"
+says = "PLACED CHECK FAIL"
+needs = ["build/rhe_partition/results/asap7/rhe_partition/base/3_3_place_gp.odb",
+  "build/rhe_partition/results/asap7/rhe_partition/base/2_floorplan.odb"]
+
+[[fault]]
+name = "floorplan_link_north"
+build = "openroad -exit -no_init -no_splash tests/faults/floorplan_link_north.tcl"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/rhe_partition/results/asap7/rhe_partition/base/3_3_place_gp.odb"]

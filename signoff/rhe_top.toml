@@ -31,6 +31,15 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 # MACROS
+[vars]
+partition = "build/rhe_partition/results/asap7/rhe_partition/base"
+
+[[macro]]
+name = "rhe_partition"
+lef = "$partition/rhe_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/rhe_partition_slow.lib", typical = "$partition/rhe_partition_typical.lib", fast = "$partition/rhe_partition_fast.lib" }
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]

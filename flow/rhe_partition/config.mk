@@ -87,5 +87,8 @@ export HOLD_SLACK_MARGIN      = 15
 export SKIP_ANTENNA_REPAIR = 1
 
 # FINISH
+# The typical view serves only the abstract, which the top reads at TT for
+# power and IR.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The fake SRAMs have no layout, so the GDS merge must accept empty cells.
 export GDS_ALLOW_EMPTY = fake.*

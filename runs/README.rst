@@ -1,0 +1,18 @@
+Runs
+====
+
+One line a run that decided something, newest last. Slack is at SS in ps,
+with ideal clocks before the clock tree. Hold is at FF before hold repair
+unless the stage is past the clock tree. Overflow is the global-route
+estimate. Area is standard-cell area without macros, except on synthesis
+lines, which include the three SRAMs (556 um2).
+
+===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
+run                          commit   stage        WNS     TNS     hold   overflow  DRC  area um2  record
+===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
+partition, lanes 2           7bc36d0  synthesis    --      --      --     --        --   4,806     trial_synthesis
+partition, lanes 3           7bc36d0  synthesis    --      --      --     --        --   5,311     trial_synthesis
+partition, lanes 4           7bc36d0  placement    +86     0       -10    0         --   5,656     partition_place
+top, first                   7bc36d0  placement    -110    -2,771  -14    8         --   3,318     top_place
+top, lookup registered       096538e  placement    -15     -15     -14    0         --   3,238     top_place
+===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
