@@ -88,6 +88,7 @@
   "spec": "doc/plan.rst",
   "model": "model/rhe_model.py",
   "macros": [
+    "rhe_partition",
     "fakeregfile_128x64",
     "fakeram7_256x32",
     "fakeregfile_64x64",

@@ -138,6 +138,9 @@ module rhe_tb;
 
   initial forever #1.25 clk_fabric = ~clk_fabric;
 
+  longint fabric_cycle = 0;
+  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
+
   longint core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
@@ -264,6 +267,13 @@ module rhe_tb;
   int beats_accepted = 0;
   int stall_cycles = 0;
   logic [31:0] gap_random = 32'h1234_5678;
+  logic [31:0] commit_random = 32'h2468_ACE1;
+
+  // DMA pause: no beat from beat pause_beat of ticket pause_ticket on while armed
+  bit pause_armed = 1'b0;
+  int pause_ticket = -1;
+  int pause_beat = 0;
+  bit dma_paused = 1'b0;
 
   task automatic offer_beat();
     logic [639:0] beat;
@@ -314,7 +324,9 @@ module rhe_tb;
             drive_ticket = send_queue.pop_front();
             drive_beat = 0;
           end
-          if (drive_ticket >= 0 && int'(gap_random % 100) >= gap_percent) offer_beat();
+          dma_paused = pause_armed && drive_ticket == pause_ticket && drive_beat == pause_beat;
+          if (drive_ticket >= 0 && !dma_paused && int'(gap_random % 100) >= gap_percent)
+            offer_beat();
           else ingress_tvalid <= 1'b0;
         end
       end
@@ -835,6 +847,19 @@ module rhe_tb;
     load_case("mixed");
     bring_up(setting, 1'b0);
     queue_rows(0, case_rows, setting == SettingA ? ExpectA : ExpectB);
+
+    // Repeated commits of the active settings at random times under traffic,
+    // each meeting another drain length; the first third of the rows runs
+    // without them
+    wait_result_count(case_rows / 3, case_beats * 20 + 20000, "rows before the repeated commits");
+    for (int round = 0; round < 4; round++) begin
+      commit_random = next_random(commit_random);
+      wait_core_cycles(40 + int'(commit_random % 160));
+      if (sending_done())
+        fail($sformatf("rows ran out before repeated commit %0d; the run needs more rows", round));
+      commit_copy(copy_of[setting]);
+      wait_commit(copy_of[setting], $sformatf("repeated commit %0d under traffic", round));
+    end
     wait_results(case_beats * 20 + 20000, "mixed rows");
   endtask
 
@@ -928,6 +953,15 @@ module rhe_tb;
     int traffic_rows;
     int first;
     logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int waits;
+    int current;
+    int next;
+    int offset;
+    int lost_count;
+    int done_count;
+    string outcome;
 
     load_case("mixed");
     bring_up(SettingA, 1'b1);
@@ -967,6 +1001,57 @@ module rhe_tb;
     wait_commit(copy_of[SettingB], "commit across the fabric reset");
     queue_rows(traffic_rows + 12, 12, ExpectB);
     wait_results(40000, "rows after the commit across the fabric reset");
+
+    // Fabric reset 0 to 5 fabric cycles after the COMMIT address phase, from
+    // fabric cycles of both parities, which meet the core clock at two phases
+    if (copy_of[SettingA] == copy_of[SettingB])
+      fail("settings A and B of case mixed share a copy; the sweep cannot tell the outcome");
+    current = SettingB;
+    lost_count = 0;
+    done_count = 0;
+    for (int round = 0; round < 12; round++) begin
+      offset = round / 2;
+      next = 1 - current;
+      write_settings(next);
+      @(negedge clk_fabric);
+      if (fabric_cycle % 2 != round % 2) @(negedge clk_fabric);
+      fork
+        ahb_transfer(TransNonseq, 1'b1, 1'b1, AddrCommit, SizeWord, 32'(copy_of[next]), 1'b0,
+                     data, error, waits);
+        begin
+          wait (request_pending);
+          @(negedge clk_fabric);
+          repeat (offset) @(negedge clk_fabric);
+          ahb_hresetn = 1'b0;
+          repeat (4) @(negedge clk_fabric);
+          ahb_hresetn = 1'b1;
+        end
+      join
+      repeat (8) @(posedge clk_fabric);
+      read_expect(AddrSeed, 32'h0, 0, "SEED after the fabric reset in the COMMIT");
+      poll_status(CommitBusy, NoBits, CommitDoneLimitCycles, "commit_busy after the fabric reset",
+                  status);
+      repeat (5) @(posedge clk_fabric);
+      read_status(status);
+      if ((status[4:0] & CommitNeeded) != NoBits)
+        fail("commit_needed set after a fabric reset in the COMMIT");
+      // Outcome from the active copy
+      if (((status[4:0] & ActiveCopy) != NoBits) == copy_of[next][0]) begin
+        current = next;
+        done_count = done_count + 1;
+      end else begin
+        lost_count = lost_count + 1;
+      end
+      outcome = (current == next) ? "carried out" : "lost";
+      $display("fabric reset %0d cycles into the COMMIT, parity %0d: commit %s", offset,
+               round % 2, outcome);
+      queue_rows(traffic_rows + 24 + 6 * round, 6, current == SettingA ? ExpectA : ExpectB);
+      wait_results(20000, $sformatf("rows after the fabric reset %0d cycles into the COMMIT",
+                                    offset));
+    end
+    if (lost_count == 0 || done_count == 0)
+      fail($sformatf("the reset offsets missed the crossing: %0d commits lost, %0d carried out",
+                     lost_count, done_count));
   endtask
 
   // RUN: COMMIT ON AN IDLE ENGINE
@@ -1017,6 +1102,37 @@ module rhe_tb;
     if (!switched) fail("no row after the commit used settings B");
   endtask
 
+  // A long row cut by DMA pauses behind three older rows held in the buffer.
+  // Each 60-cycle pause lets the row's link send every beat written. TREADY
+  // rises in pause release_pause, or after the last pause when it equals pauses.
+  task automatic paused_row_round(input int pause_row, input int first_beat, input int step,
+                                  input int pauses, input int release_pause);
+    int waited;
+    ready_hold_low = 1'b1;
+    pause_ticket = ticket_count + pause_row;
+    queue_rows(0, pause_row + 2, ExpectA);
+    for (int pause = 0; pause < pauses; pause++) begin
+      pause_beat = first_beat + step * pause;
+      pause_armed = 1'b1;
+      waited = 0;
+      while (!(dma_paused && !ingress_tvalid)) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+        if (waited > 4000)
+          fail($sformatf("the DMA never reached beat %0d of row %0d", pause_beat, pause_row));
+      end
+      if (pause == release_pause) ready_hold_low = 1'b0;
+      wait_core_cycles(60);
+      pause_armed = 1'b0;
+      wait_core_cycles(1);
+    end
+    wait_core_cycles(40);
+    ready_hold_low = 1'b0;
+    wait_results(40000, $sformatf("rows around the pauses from beat %0d of row %0d", first_beat,
+                                  pause_row));
+    wait_engine_idle("after the paused row");
+  endtask
+
   // RUN: TLAST INTO A FULL BUFFER
   task automatic run_tlast_full();
     int waited;
@@ -1043,6 +1159,14 @@ module rhe_tb;
     end
     ready_hold_low = 1'b0;
     wait_results(20000, "rows behind the full buffer");
+    drop_after_last = 1'b0;
+
+    // Paused long rows into a nearly full buffer
+    load_case("workload_long");
+    wait_engine_idle("before the paused rows");
+    commit_into_standby(SettingA, "commit of the long rows");
+    paused_row_round(15, 1, 2, 22, 22);
+    paused_row_round(16, 1, 2, 8, 4);
   endtask
 
   // RUN: CATALOG AND REGISTER ACCESSES
@@ -1249,6 +1373,7 @@ module rhe_tb;
     void'($value$plusargs("seed=%d", seed));
     gap_random = next_random(32'h1234_5678 ^ 32'(seed));
     ready_random = next_random(32'h8765_4321 ^ (32'(seed) << 16));
+    commit_random = next_random(32'h2468_ACE1 ^ (32'(seed) << 8));
     watchdog_cycles = (test_name == "workload") ? 60000 : 50000;
     fork
       begin

@@ -6,11 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
 # SHIFT PATHS
-# The functional SDC holds scan_en and test_mode at 0, which leaves the
-# chains' SI paths untimed. Free both, so that hold repair covers the chains
-# on the shared tree; their setup is judged at 10 ns in the shift SDC.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# The functional SDC holds scan_en at 0, which leaves the chains' SI paths
+# untimed. Free it, so that hold repair covers the chains on the shared tree;
+# their setup is judged at 10 ns in the shift SDC. test_mode stays at 0,
+# because freeing it opens the reset bypass as a 1 GHz path from rst_core_n
+# to every reset load.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
