@@ -173,3 +173,47 @@ ci:
 	$(MAKE) NUM_CORES=$(CI_CORES) ABSTRACT_SOURCE=3_3_place_gp rhe_top-synth
 	signoff run signoff/rhe_top.toml --early $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base/1_2_yosys.v --out $(BUILD_DIR)/signoff/early_rhe_top
 	scripts/xcheck.sh
+
+# OWN CHECKS
+# The project's own checks on both levels' databases of one stage (OWN_STAGE,
+# 6_final unless told; OWN_PARTITION_STAGE and OWN_TOP_STAGE part the levels),
+# written to OWN_OUT; they run no flow step and write nothing in the levels'
+# build trees. Every check runs, and the target fails if any of them failed.
+# Port skew needs a clock tree: 4_cts or later.
+OWN_STAGE           ?= 6_final
+OWN_PARTITION_STAGE ?= $(OWN_STAGE)
+OWN_TOP_STAGE       ?= $(OWN_STAGE)
+OWN_OUT             ?= $(BUILD_DIR)/own_checks/$(OWN_PARTITION_STAGE)-$(OWN_TOP_STAGE)
+
+own_stage = $(if $(filter rhe_top,$(1)),$(OWN_TOP_STAGE),$(OWN_PARTITION_STAGE))
+own_odb = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/$(call own_stage,$(1)).odb
+own_run = openroad -exit -no_init -no_splash $(CURDIR)/scripts/$(1).tcl > $(OWN_OUT)/$(2).log 2>&1; \
+  status=$$?; grep -v '^\[WARNING STA-1212\]' $(OWN_OUT)/$(2).log; \
+  [ $$status -eq 0 ] && tail -n 1 $(OWN_OUT)/$(2).log | grep -q ' PASS$$' || failed="$$failed $(2)"
+
+# $(1) level, $(2) corner, $(3) the corner's prefix in the flow's variables
+own_skew = LIB_FILES='$(strip $(call orfs_value,$(1),$(3)_LIB_FILES))' CORNER=$(2) \
+  CHECK_ODB=$(call own_odb,$(1)) SDC_FILE=$(strip $(call orfs_value,$(1),FUNC_SDC_FILE)) \
+  LAYER_RC_FILE=$(strip $(call orfs_value,$(1),LAYER_PARASITICS_FILE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(call own_run,check_port_skew,port_skew_$(1)_$(2))
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_OUT); failed=; \
+	PARTITION_ODB=$(call own_odb,rhe_partition) TOP_ODB=$(call own_odb,rhe_top) $(call own_run,check_slvt,slvt); \
+	CHECK_ODB=$(call own_odb,rhe_top) $(call own_run,check_channels,channels); \
+	CHECK_ODB=$(call own_odb,rhe_partition) $(call own_run,check_utilization,utilization_rhe_partition); \
+	CHECK_ODB=$(call own_odb,rhe_top) $(call own_run,check_utilization,utilization_rhe_top); \
+	$(call own_skew,rhe_partition,slow,SLOW); \
+	$(call own_skew,rhe_partition,fast,FAST); \
+	$(call own_skew,rhe_top,slow,SLOW); \
+	$(call own_skew,rhe_top,fast,FAST); \
+	for level in $(LEVELS); do \
+	  BUILD_DIR=$(BUILD_DIR) SCAN_OUT=$(OWN_OUT)/scan_shift_$$level \
+	    SCAN_STAGE=$$([ $$level = rhe_top ] && echo $(OWN_TOP_STAGE) || echo $(OWN_PARTITION_STAGE)) \
+	    PARTITION_STAGE=$(OWN_PARTITION_STAGE) scripts/scan_shift.sh $$level \
+	    > $(OWN_OUT)/scan_shift_$$level.log 2>&1 || failed="$$failed scan_shift_$$level"; \
+	  cat $(OWN_OUT)/scan_shift_$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"

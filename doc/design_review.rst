@@ -126,7 +126,8 @@ is recorded in the run records.
      - Such a beat is freed only after its link has taken the successor's
        address. Older rows are complete and still drain, so this cannot
        deadlock.
-     - ``mixed`` with back-pressure, ``limits``
+     - ``tlast_full`` (buffer nearly full, a row cut by DMA pauses),
+       ``mixed``, ``limits``
    * - DR-14
      - A fabric reset clears a commit request while the core is still draining
        for it. The host commits again, and the core's late acknowledge of the
@@ -152,7 +153,8 @@ is recorded in the run records.
      - Commit values and catalog address and data cross from holding
        registers that have no reset and load only while request and
        acknowledge are both low.
-     - ``fabric_reset`` (the narrow timing window is not forced by the bench)
+     - ``fabric_reset`` (the reset swept over six fabric cycles after the
+       COMMIT address phase, at two clock alignments)
    * - DR-17
      - The top's IR-drop analysis has a load only for its own cells and SRAMs,
        so the drop of the four partitions' current through the top grid is

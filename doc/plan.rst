@@ -372,35 +372,47 @@ Scan
 Floorplan
 ---------
 
-The sizes below are the plan's first estimates, at 0.15 um2 a cell on average;
-the run records replace them with measured figures.
+The plan's first estimates (0.15 um2 a cell, 24,000 cells a partition) gave a
+partition of 126 x 66 um and a die of 319 x 158 um. The first synthesis came
+out larger (42,623 cells and 5,945 um2 a partition with its SRAMs, and 19,550
+cells of the top's own), so the outline below is derived from the measured
+areas, as recorded in the trial-synthesis and placement run records.
 
-* Partition: about 3,600 um2 of cells and 556 um2 of SRAM (two 8.36 x 28.0
-  and one 14.63 x 6.0). At 50% utilization the outline is about 126 x 66 um.
-  Link pins are on its west edge, hash pins on its east edge, and
-  configuration, clock, reset and scan pins on the channel edge, all on M4 and
-  M5. Partitions route and supply up to M5.
-* Block of partitions: 2 x 2 with channels of 10 um, 2 x 126 + 10 = 262 um
-  wide and 2 x 66 + 10 = 142 um high. The bottom row is mirrored (MX) so that
-  every partition's configuration edge faces the horizontal channel.
-* West strip, 35 um: two columns of four ingress SRAMs (4 x 33.6 = 134.4 um
-  each), pins facing a logic column between them that holds the ingress slice,
-  the banks and the dispatcher.
-* East strip, 22 um: the two catalog SRAMs (8.36 x 42 um) stacked upright,
-  pins facing west toward the commit logic, and the merge beside the result
-  pins.
+* Partition: cells and SRAMs (two 8.36 x 28.0 um and one 14.63 x 6.0 um)
+  over a core at 50% utilization, at 2:1, in whole rows of 0.27 um and
+  columns snapped to 0.432 um, with a 1.08 um margin: core 158.11 x 79.92 um,
+  die 160.27 x 82.08 um. The staging SRAMs stand against the west edge, pins
+  facing the aligner, and the link pins enter between them. Hash pins are on
+  the east edge. Descriptor, configuration, clock, reset and scan pins are on
+  the south edge, which faces the channel in the top. All pins are on M4 and
+  M5, and the partition routes and supplies up to M5.
+* Block of partitions: 2 x 2 with channels of at most 10 um, so
+  2 x 160.27 + 10 = 330.5 um wide and 2 x 82.08 + 10 = 174.2 um high. The
+  bottom row is mirrored (MX), so that every partition's south edge faces the
+  horizontal channel. Origins snap down to the M4 and M5 tracks, and the
+  second row and column are placed from their neighbour, so both channels
+  stay within 10 um after the snap.
+* West strip, 35 um: two columns of four ingress SRAMs (8.36 x 33.6 um), pins
+  facing a logic column between them that holds the ingress slice, the banks
+  and the dispatcher.
+* East strip, 22 um: the two catalog SRAMs (8.36 x 42 um) upright, pins
+  facing west toward the commit logic, and the merge beside the result pins.
 * South strip, 14 um: the AHB-Lite slave, the crossings, reset and test
   logic, with the strip reserve below.
-* Die: 35 + 262 + 22 = 319 um by 142 + 14 + 2 = 158 um, about 2:1 and
-  50,400 um2.
-* Strip reserve: the south 3% of the height, rounded up to whole rows of
-  0.27 um: 0.03 x 158 = 4.74 um, so 18 rows (4.86 um). It holds no macro, no
-  partition and no west, east or north pin, only movable top cells and the
-  south pins. The strip revision raises the south edge by the reserve, keeps
-  the first outline's track origin, and re-places only the top's own cells.
+* Die: 35 + 330.5 + 22 = 388 um by 14 + 174.2 + 4 = 192 um (387.94 x
+  192.24 um after the snap), 2.02:1.
+* Strip reserve: the south 3% of the die height, 0.03 x 192.24 = 5.77 um,
+  rounded up to whole rows above the 1.08 um margin: 18 rows, up to 5.94 um.
+  It holds no macro, no partition and no west, east or north pin, only
+  movable top cells and the south pins. The strip revision raises the south
+  edge by the reserve, keeps the first outline's track origin, and re-places
+  only the top's own cells.
 
-Power: M1 rails and M2 followpins, M4 and M5 straps in the partitions with
-pins on M5; the top adds M6 and M7 straps over everything and joins the
+Power: M1 rails and M2 followpins, M5 straps (0.12 um at a 5.4 um pitch) and
+an M4 and M5 ring in the partitions, with the supply pins on M5. M4 straps
+inside the partition would cut the followpins' via stacks to M5, so M4 carries
+only the ring. The top adds M6 straps (0.288 um at 5.4 um) and M7 straps
+(0.544 um at 10.8 um, the supply pins) over everything and joins the
 partitions' M5 pins. Static drop is shared 1% to each partition and 2% to the
 top, with 2 mW for each SRAM, and each partition instance loads the top's grid
 at its measured full-load power.

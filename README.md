@@ -62,5 +62,5 @@ output; point it at a cache folder with a link if you like.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `scripts/` | own checks and flow helpers |
+| `scripts/` | own checks and flow utilities |
 | `runs/` | run records, pictures and the runs table |
