@@ -154,6 +154,17 @@ endef
 $(eval $(call check_rule,placed,PLACED))
 $(eval $(call check_rule,floorplan,FLOORPLAN))
 
+# FLAT CHECKS
+# Gate-level idle power of the workload and flat timing of the top with its
+# partitions, from each level's final netlist and SPEF once the flow has
+# written them, else from placement as an estimate. Neither is part of CI.
+.PHONY: idle-power flat-timing
+idle-power:
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) scripts/idle_power.sh
+
+flat-timing:
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) scripts/flat_timing.sh
+
 # CI
 # From a clean checkout: the model, the sign-off groups that need no layout,
 # the partition through global placement with its gates, both levels'

@@ -82,3 +82,9 @@ build = "openroad -exit -no_init -no_splash tests/faults/floorplan_link_north.tc
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
 needs = ["build/rhe_partition/results/asap7/rhe_partition/base/3_3_place_gp.odb"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["link_bytes[4]"]
+reason = "link_bytes carries 1 to 16; bit 4 is set only for 16, when bits 3:0 are 0, so the staging buffer keeps bits 3:0 and reads 0 as 16"
