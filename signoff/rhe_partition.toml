@@ -87,4 +87,4 @@ needs = ["build/rhe_partition/results/asap7/rhe_partition/base/3_3_place_gp.odb"
 [[allow]]
 what = "unread_input"
 names = ["link_bytes[4]"]
-reason = "link_bytes carries 1 to 16; bit 4 is set only for 16, when bits 3:0 are 0, so the staging buffer keeps bits 3:0 and reads 0 as 16"
+reason = "link_bytes carries 1 to 16, and bit 4 is set only for 16, when bits 3:0 are 0, so the staging buffer keeps bits 3:0 and reads 0 as 16"
