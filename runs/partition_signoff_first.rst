@@ -62,6 +62,7 @@ Diagnosis and next step
 * The slew misses are on one high-fanout net in the staging buffer. They are
   repaired by an ECO stage on the routed database.
 * The two late port registers are the flops that must stay on the ungated
-  clock (the reset retiming flop and the root gate's enable flop). They sit
-  behind the same delay buffers as the gated flops but without the gate, and
-  arrive 58.5 ps after the mean. The ECO moves their clock pins up the tree.
+  clock (the reset retiming flop and the root gate's enable flop). The tree
+  builder balanced the gated leaves among themselves but not these two
+  against them, and they arrive 58.5 ps after the mean of the port registers.
+  The ECO moves their clock pins up the tree.
