@@ -12,27 +12,35 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after placement](runs/images/rhe_top_place.png)
 
-The design is **not signed off**. Both levels are placed; routing and the
-full sign-off run are in progress, and the open items are listed in
-`signoff/pending`.
+The design is **not signed off**. The partition is routed and has had a full
+sign-off run with three misses; the top is placed and its clock tree and
+routing are in progress. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures of the partition come from its full sign-off run on the routed
+database (`runs/partition_signoff_first.rst`, RTL `7bc36d0`, flow `9d846c7`).
+The top has been judged only up to placement and early sign-off so far.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 1.0 GHz; placed WNS no worse than -50 ps | placed WNS +86 ps, TNS 0 | `runs/partition_place.rst`, `7bc36d0` |
-| core clock at SS, top | 1.0 GHz; placed WNS no worse than -50 ps | placed WNS -15 ps | `runs/top_place.rst`, `096538e` |
-| long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload`, `096538e` |
-| short rows | one row a cycle | 1.000 | bench `test=workload`, `096538e` |
-| SLVT share | at most 25% of cells | 0% (none used) | placed reports, `096538e` |
+| core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +1.0 ps, hold +7.2 ps | partition sign-off |
+| core clock, top | 1.0 GHz, no negative slack | placed WNS -15 ps (ideal clocks) | `runs/top_place.rst`, `096538e` |
+| long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload` |
+| short rows | one row a cycle | 1.000 | bench `test=workload` |
+| static IR drop, partition | at most 1% (3% shared) | 0.92% | partition sign-off |
+| static IR drop, top | at most 2% | not measured yet | |
+| DRC and LVS, partition | no error beyond a stock block's | 0 router violations, DRC and LVS pass | partition sign-off |
+| port-register skew, partition | 5% of the period | 58.5 ps at SS (miss, ECO in progress) | partition sign-off |
+| slew, partition | Liberty's limit | 43 pins over at SS (miss, ECO in progress) | partition sign-off |
+| SLVT share | at most 25% of cells | 0% (none used) | `make own-checks` on placed and CTS databases |
 | channels between partitions | at most 10 um | 9.98 and 9.96 um | `runs/top_place.rst`, `096538e` |
-| outline | about 2:1, long side east-west | 387.9 x 192.2 um (2.02:1) | `runs/top_place.rst`, `096538e` |
-| partition utilization | 50% at the start | 49.2% | `runs/partition_place.rst`, `7bc36d0` |
-| size | about 109,000 placed cells | 183,832 (4 x 40,950 + 20,032) | placed reports, `096538e` |
-| RTL coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | signoff coverage, `0037899` |
-| fabric clock, scan shift, hold at FF | 400 MHz, 100 MHz | not judged yet | |
-| idle standard-cell power | at most 15% of full load | not measured yet | |
-| static IR drop | at most 3% (1% partition, 2% top) | not measured yet | |
+| outline | about 2:1, long side east-west | 387.9 x 192.2 um (2.02:1) | `runs/top_place.rst` |
+| partition utilization | 50% at the start | 49.2% placed, 54.2% routed | partition runs |
+| idle standard-cell power | at most 15% of full load | 0.9%, placed netlists without a clock tree (estimate) | `make idle-power` |
+| size | about 109,000 placed cells | 203,028 (4 x 45,749 + 20,032) | partition sign-off, top placement |
+| RTL coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | signoff coverage |
+| mutants | 26 of 30 and 14 of 20 | partition pass, top 25 of 30 and 17 of 20 (open) | signoff mutants |
 
 ## Build and test
 
