@@ -89,8 +89,9 @@ for vt in L SL; do
   awk '/^primitive/, /^endprimitive/ { next } { print }' "$out/cells_R.v" \
     | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" > "$out/cells_$vt.v"
 done
-# Tap, fill and decap cells have no function.
-grep -ohE '^\s*(TAPCELL|FILLER|DECAP)\w*' $netlists | sort -u \
+# Tap, fill and decap cells have no function. The final netlist leaves them
+# out, so finding none is not an error.
+{ grep -ohE '^\s*(TAPCELL|FILLER|DECAP)\w*' $netlists || true; } | sort -u \
   | awk '{ print "module " $1 "; endmodule" }' > "$out/physical_cells.v"
 
 # BUILD AND RUN
