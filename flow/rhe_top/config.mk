@@ -96,13 +96,30 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core {16 17 18 19} clk_fabric {20}
 
 # CLOCK TREE
+# The partitions' abstract from placement times its ports against an ideal
+# clock (clock to output 124 ps at SS), so its registers count as clocked
+# at its clock pin, and the top's registers are balanced with that pin, not
+# with its max_clock_tree_path (10.2 ns at SS), which is the placed
+# netlist's unbuffered clock net. The partition clock pins join the register
+# tree through stand-in flops. The SRAMs stay on the tree. The roots'
+# double spacing went: with it on some 160 gate trees, global routing
+# overflowed by 30,000 in the south strip under partition 0.
+export PRE_CTS_TCL            = $(TOP_DIR)/cts_before.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+export POST_CTS_TCL           = $(TOP_DIR)/cts_after.tcl
+export CTS_REPAIR_TCL         = $(FLOW_SCRIPTS)/post_cts.tcl
+# The tree's skew leaves some 4,000 hold violators, too many for the
+# buffer limit (RSZ-0060); repair takes only those below -50 ps.
+export HOLD_SLACK_MARGIN      = -50
 
 # ROUTING
 # The kit's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
+# At the platform's 25%, which the floorplan stores, the south strip under
+# partition 0 kept an overflow of 85, one or two tracks in each gcell of a
+# single column across it.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # FINISH
 # The fake SRAMs have no layout, so the GDS merge must accept empty cells.
