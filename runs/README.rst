@@ -7,12 +7,15 @@ unless the stage is past the clock tree. Overflow is the global-route
 estimate. Area is standard-cell area without macros, except on synthesis
 lines, which include the three SRAMs (556 um2).
 
-===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
-run                          commit   stage        WNS     TNS     hold   overflow  DRC  area um2  record
-===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
-partition, lanes 2           7bc36d0  synthesis    --      --      --     --        --   4,806     trial_synthesis
-partition, lanes 3           7bc36d0  synthesis    --      --      --     --        --   5,311     trial_synthesis
-partition, lanes 4           7bc36d0  placement    +86     0       -10    0         --   5,656     partition_place
-top, first                   7bc36d0  placement    -110    -2,771  -14    8         --   3,318     top_place
-top, lookup registered       096538e  placement    -15     -15     -14    0         --   3,238     top_place
-===========================  =======  ===========  ======  ======  =====  ========  ===  ========  ==================
+=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
+run                      commit   stage         WNS   TNS     hold  overflow  DRC  area um2  record
+=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
+partition, lanes 2       7bc36d0  synthesis     --    --      --    --        --   4,806     trial_synthesis
+partition, lanes 3       7bc36d0  synthesis     --    --      --    --        --   5,311     trial_synthesis
+partition, lanes 4       7bc36d0  placement     +86   0       -10   0         --   5,656     partition_place
+top, first               7bc36d0  placement     -110  -2,771  -14   8         --   3,318     top_place
+top, lookup registered   096538e  placement     -15   -15     -14   0         --   3,238     top_place
+partition, first route   7bc36d0  global route  -113  -1,900  >= 0  0         0    --        partition_route_first
+partition, second route  7bc36d0  sign-off      +1.0  0       +7.2  0         0    6,245     partition_signoff_first
+top, first tree          096538e  global route  -142  -1,653  -56   0         --   --        top_cts_first
+=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
