@@ -279,28 +279,28 @@ AHB-Lite slave
 Partition
 ---------
 
-==========  ===================================================================
-stage       function
-==========  ===================================================================
-staging     two 64x64 two-port SRAMs as 64 words of 128 bits (1 KB), written
-            from the link, with each word's last flag, byte count and error in
-            flops, read ahead into a prefetch queue of four words
-aligner     a 32-byte window of two words and a byte pointer. Each cycle it
-            takes one column, or one ``C``-byte chunk of a longer one. For a
-            variable column it reads the 16-bit length at the pointer, so the
-            pointer update is a one-cycle loop by design. The row header is
-            captured from the next word while the previous row's last column is
-            taken, and the pointer then starts at byte 10
-descriptors one 64x28 single-port SRAM with the active table, feeding a
-            descriptor prefetch queue with a registered fill count, so the SRAM
-            address is not in the aligner's loop. Written only by the reload
-normalizer  null token, case folds, trailing-space strip, zero pad, integer
-            extension and float canonicalization
-lanes       ``HASH_LANES`` lanes of 32 bits. The two constant multiplies and the
-            rotate are pipelined; only the lane update is in the loop
-combine     column fold, index mix and row accumulation at one column a cycle,
-            then the final avalanche as a pipeline
-==========  ===================================================================
+===========  ==================================================================
+stage        function
+===========  ==================================================================
+staging      two 64x64 two-port SRAMs as 64 words of 128 bits (1 KB), written
+             from the link, with each word's last flag, byte count and error in
+             flops, read ahead into a prefetch queue of four words
+aligner      a 32-byte window of two words and a byte pointer. Each cycle it
+             takes one column, or one ``C``-byte chunk of a longer one. For a
+             variable column it reads the 16-bit length at the pointer, so the
+             pointer update is a one-cycle loop by design. The row header is
+             captured from the next word while the previous row's last column is
+             taken, and the pointer then starts at byte 10
+descriptors  one 64x28 single-port SRAM with the active table, feeding a
+             descriptor prefetch queue with a registered fill count, so the SRAM
+             address is not in the aligner's loop. Written only by the reload
+normalizer   null token, case folds, trailing-space strip, zero pad, integer
+             extension and float canonicalization
+lanes        ``HASH_LANES`` lanes of 32 bits. The two constant multiplies and the
+             rotate are pipelined; only the lane update is in the loop
+combine      column fold, index mix and row accumulation at one column a cycle,
+              then the final avalanche as a pipeline
+===========  ==================================================================
 
 The trailing-space strip decides a chunk only when the next one arrives. The
 first chunk of a column is held. A later chunk that is all spaces is counted
