@@ -72,3 +72,19 @@ output; point it at a cache folder with a link if you like.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `scripts/` | own checks and flow utilities |
 | `runs/` | run records, pictures and the runs table |
+
+## Open items and deviations
+
+- `HASH_LANES` is 4. Two lanes would have come nearest the plan's estimate of
+  24,000 cells a partition (33,750 against 42,623), but would halve the rate
+  on long fields; the reasons are in `runs/trial_synthesis.rst`.
+- The design is larger than the plan's estimate: 45,749 placed cells a
+  partition and about 20,000 in the top, so the die grew to 388 x 192 um.
+- The partitions' grid has M5 straps and an M4 ring, not M4 straps, which
+  would cut the followpins' via stacks to M5.
+- The top's hold repair takes only violators below -50 ps until its register
+  tree is rebuilt (`runs/top_cts_first.rst`).
+- Misses of the partition's sign-off run and the top's mutant score are listed
+  in `signoff/pending` with their figures. The top has not been routed to GDS
+  or judged by a full sign-off run yet, and the south-strip revision is not
+  built.
