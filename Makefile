@@ -114,6 +114,31 @@ rhe_partition-abstract: rhe_partition-$(abstract_stage)
 
 rhe_top-synth: rhe_partition-abstract
 
+# PARTITION ECO
+# A round on the routed partition, outside its stages: eco/rhe_partition_eco.tcl
+# on 6_final.odb, then the GDS streamed again as the final stage streams it.
+# Its key covers the final stage's key and the script. It never starts the
+# partition's stages: run them first.
+ECO_DIR    := $(BUILD_DIR)/rhe_partition/eco
+ECO_SCRIPT := $(CURDIR)/eco/rhe_partition_eco.tcl
+
+.PHONY: rhe_partition-eco
+rhe_partition-eco:
+	@mkdir -p $(ECO_DIR)/logs $(call keys,rhe_partition)
+	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_partition/config.mk \
+	    --sections FINISH --previous $(call keys,rhe_partition)/final \
+	    --extra '$(DONT_USE_CELLS)' --files $(ECO_SCRIPT)) || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_partition)/eco 2>/dev/null)" ]; then \
+	  echo "rhe_partition eco: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_partition)/eco; \
+	  ECO_DIR=$(ECO_DIR) $(call orfs,rhe_partition) LOG_DIR=$(ECO_DIR)/logs \
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  $(call orfs,rhe_partition) RESULTS_DIR=$(ECO_DIR) OBJECTS_DIR=$(ECO_DIR)/objects \
+	    LOG_DIR=$(ECO_DIR)/logs do-gds && \
+	  echo $$key > $(call keys,rhe_partition)/eco; \
+	fi
+
 .PHONY: $(STAGES)
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(level)-$(stage))))
 

@@ -18,4 +18,5 @@ top, lookup registered   096538e  placement     -15   -15     -14   0         --
 partition, first route   7bc36d0  global route  -113  -1,900  >= 0  0         0    --        partition_route_first
 partition, second route  7bc36d0  sign-off      +1.0  0       +7.2  0         0    6,245     partition_signoff_first
 top, first tree          096538e  global route  -142  -1,653  -56   0         --   --        top_cts_first
+partition, ECO           7bc36d0  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
 =======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================

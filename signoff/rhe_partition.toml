@@ -3,8 +3,9 @@ design = "designs/rhe_partition.json"
 
 [files]
 synth = "build/rhe_partition/results/asap7/rhe_partition/base/1_2_yosys.v"
-odb = "build/rhe_partition/results/asap7/rhe_partition/base/6_final.odb"
-gds = "build/rhe_partition/results/asap7/rhe_partition/base/6_final.gds"
+# The routed partition after its ECO round (make rhe_partition-eco).
+odb = "build/rhe_partition/eco/6_final.odb"
+gds = "build/rhe_partition/eco/6_final.gds"
 
 # MODES
 [[mode]]

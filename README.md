@@ -12,27 +12,28 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after placement](runs/images/rhe_top_place.png)
 
-The design is **not signed off**. The partition is routed and has had a full
-sign-off run with three misses; the top is placed and its clock tree and
-routing are in progress. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The partition passes its full sign-off run
+(SIGNOFF PASS, after an ECO round on the routed database); the top is placed,
+through its clock tree and global route, and not yet routed or judged. The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures of the partition come from its full sign-off run on the routed
-database (`runs/partition_signoff_first.rst`, RTL `7bc36d0`, flow `9d846c7`).
+Figures of the partition come from its full sign-off run on the routed and
+ECO'd database (`runs/partition_eco.rst`, RTL `7bc36d0`).
 The top has been judged only up to placement and early sign-off so far.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +1.0 ps, hold +7.2 ps | partition sign-off |
+| core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +4.8 ps, hold +8.7 ps | partition sign-off |
 | core clock, top | 1.0 GHz, no negative slack | placed WNS -15 ps (ideal clocks) | `runs/top_place.rst`, `096538e` |
 | long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload` |
 | short rows | one row a cycle | 1.000 | bench `test=workload` |
 | static IR drop, partition | at most 1% (3% shared) | 0.92% | partition sign-off |
 | static IR drop, top | at most 2% | not measured yet | |
 | DRC and LVS, partition | no error beyond a stock block's | 0 router violations, DRC and LVS pass | partition sign-off |
-| port-register skew, partition | 5% of the period | 58.5 ps at SS (miss, ECO in progress) | partition sign-off |
-| slew, partition | Liberty's limit | 43 pins over at SS (miss, ECO in progress) | partition sign-off |
+| port-register skew, partition | 5% of the period | 16.5 ps at SS, 15.2 ps at FF | partition sign-off |
+| slew, partition | Liberty's limit | none over (worst 0.257 ns) | partition sign-off |
 | SLVT share | at most 25% of cells | 0% (none used) | `make own-checks` on placed and CTS databases |
 | channels between partitions | at most 10 um | 9.98 and 9.96 um | `runs/top_place.rst`, `096538e` |
 | outline | about 2:1, long side east-west | 387.9 x 192.2 um (2.02:1) | `runs/top_place.rst` |
@@ -84,7 +85,6 @@ output; point it at a cache folder with a link if you like.
   would cut the followpins' via stacks to M5.
 - The top's hold repair takes only violators below -50 ps until its register
   tree is rebuilt (`runs/top_cts_first.rst`).
-- Misses of the partition's sign-off run and the top's mutant score are listed
-  in `signoff/pending` with their figures. The top has not been routed to GDS
+- The top's mutant score is listed in `signoff/pending` with its figure. The top has not been routed to GDS
   or judged by a full sign-off run yet, and the south-strip revision is not
   built.
