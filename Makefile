@@ -8,19 +8,20 @@ PYTHON    ?= python3
 # instantiates, but is not mapped to.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-# Early abstracts of the partition come from placement until it is routed.
-ABSTRACT_SOURCE ?= 3_place
+# The top's partition views come from the ECO'd routed partition.
+ABSTRACT_SOURCE ?= eco
 
 LEVELS := rhe_partition rhe_top
 STAGES := synth floorplan place cts route final
 
 PARTITION_RESULTS := $(BUILD_DIR)/rhe_partition/results/asap7/rhe_partition/base
+VIEWS_DIR         := $(BUILD_DIR)/rhe_partition/views
 
 orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   NUM_CORES=$(NUM_CORES) \
-  PARTITION_RESULTS=$(PARTITION_RESULTS) \
+  PARTITION_VIEWS=$(VIEWS_DIR) \
   'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 orfs_value = $(patsubst $(2):%,%,$(shell $(call orfs,$(1)) print-$(2) 2>/dev/null | grep '^$(2):'))
@@ -91,24 +92,35 @@ place_gp_previous := floorplan
 
 $(eval $(call stage_rule,rhe_partition,place_gp))
 
-# PARTITION ABSTRACT
-# One session a corner: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the top. ABSTRACT_SOURCE=3_3_place_gp
-# serves the top's early checks.
-abstract_stage = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,$(if $(filter 3_3_place_gp,$(ABSTRACT_SOURCE)),place_gp,place))
+# PARTITION VIEWS
+# The top reads the partition's LEF and Liberty from VIEWS_DIR. They are
+# written from the ECO'd routed database, or from an earlier stage that
+# ABSTRACT_SOURCE names (3_3_place_gp for CI's early checks, or 3_place). Each
+# corner has a session of its own: with both loaded, the fast view would get
+# the slow clock-to-output and hide hold misses at the top.
+VIEW_SCRIPT := $(CURDIR)/flow/scripts/timing_view.tcl
+VIEW_CORNERS := slow fast typical
+
+abstract_stage = $(if $(filter eco,$(ABSTRACT_SOURCE)),eco,$(if $(filter 3_3_place_gp,$(ABSTRACT_SOURCE)),place_gp,place))
+abstract_dir   = $(if $(filter eco,$(ABSTRACT_SOURCE)),$(ECO_DIR),$(PARTITION_RESULTS))
+abstract_stem  = $(if $(filter eco,$(ABSTRACT_SOURCE)),6_final,$(ABSTRACT_SOURCE))
 
 .PHONY: rhe_partition-abstract
 rhe_partition-abstract: rhe_partition-$(abstract_stage)
+	@mkdir -p $(VIEWS_DIR)/logs
 	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_partition/config.mk \
 	    --sections FINISH --previous $(call keys,rhe_partition)/$(abstract_stage) \
-	    --extra '$(ABSTRACT_SOURCE)') || exit 1; \
+	    --extra '$(ABSTRACT_SOURCE)' --files $(VIEW_SCRIPT) \
+	    $(call orfs_value,rhe_partition,FUNC_SDC_FILE)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_partition)/abstract 2>/dev/null)" ]; then \
 	  echo "rhe_partition abstract: up to date ($$key)"; \
 	else \
 	  rm -f $(call keys,rhe_partition)/abstract; \
-	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract && \
-	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract && \
-	  $(call orfs,rhe_partition) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call orfs,rhe_partition) CORNERS=$$corner VIEW_SOURCE_DIR=$(abstract_dir) \
+	      VIEW_SOURCE_STEM=$(abstract_stem) VIEWS_DIR=$(VIEWS_DIR) LOG_DIR=$(VIEWS_DIR)/logs \
+	      RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=view_$$corner run || exit 1; \
+	  done; \
 	  echo $$key > $(call keys,rhe_partition)/abstract; \
 	fi
 
@@ -117,13 +129,12 @@ rhe_top-synth: rhe_partition-abstract
 # PARTITION ECO
 # A round on the routed partition, outside its stages: eco/rhe_partition_eco.tcl
 # on 6_final.odb, then the GDS streamed again as the final stage streams it.
-# Its key covers the final stage's key and the script. It never starts the
-# partition's stages: run them first.
+# Its key covers the final stage's key and the script.
 ECO_DIR    := $(BUILD_DIR)/rhe_partition/eco
 ECO_SCRIPT := $(CURDIR)/eco/rhe_partition_eco.tcl
 
 .PHONY: rhe_partition-eco
-rhe_partition-eco:
+rhe_partition-eco: rhe_partition-final
 	@mkdir -p $(ECO_DIR)/logs $(call keys,rhe_partition)
 	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_partition/config.mk \
 	    --sections FINISH --previous $(call keys,rhe_partition)/final \
@@ -138,6 +149,70 @@ rhe_partition-eco:
 	    LOG_DIR=$(ECO_DIR)/logs do-gds && \
 	  echo $$key > $(call keys,rhe_partition)/eco; \
 	fi
+
+# TOP VIEWS
+# The top's own LEF and Liberty for the hand-off, written like the
+# partition's, one corner a session, from its final database.
+TOP_RESULTS   := $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base
+TOP_VIEWS_DIR := $(BUILD_DIR)/rhe_top/views
+
+.PHONY: rhe_top-views
+rhe_top-views: rhe_top-final
+	@mkdir -p $(TOP_VIEWS_DIR)/logs
+	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk \
+	    --sections FINISH --previous $(call keys,rhe_top)/final --files $(VIEW_SCRIPT) \
+	    $(call orfs_value,rhe_top,FUNC_SDC_FILE)) || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_top)/views 2>/dev/null)" ]; then \
+	  echo "rhe_top views: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_top)/views; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call orfs,rhe_top) CORNERS=$$corner VIEW_SOURCE_DIR=$(TOP_RESULTS) \
+	      VIEW_SOURCE_STEM=6_final VIEWS_DIR=$(TOP_VIEWS_DIR) LOG_DIR=$(TOP_VIEWS_DIR)/logs \
+	      RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=view_$$corner run || exit 1; \
+	  done; \
+	  echo $$key > $(call keys,rhe_top)/views; \
+	fi
+
+# HAND-OFF
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of each level,
+# gathered in HANDOFF_DIR. The partition's come from its ECO round.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+# $(1) level, $(2) final results, $(3) views
+define handoff_level
+mkdir -p $(HANDOFF_DIR)/$(1)
+cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+endef
+
+.PHONY: handoff
+handoff: rhe_partition-abstract rhe_top-views
+	$(call handoff_level,rhe_partition,$(ECO_DIR),$(VIEWS_DIR))
+	$(call handoff_level,rhe_top,$(TOP_RESULTS),$(TOP_VIEWS_DIR))
+	@ls -l $(HANDOFF_DIR)/*
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partition's ECO included, then the
+# sign-off command on each level and the project's own checks on the final
+# databases. Every step runs; the target fails if any of them failed.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) rhe_partition-abstract rhe_top-final
+	@failed=; \
+	signoff run signoff/rhe_partition.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_partition"; \
+	signoff run signoff/rhe_top.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) idle-power || failed="$$failed idle-power"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	scripts/xcheck.sh || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"
 
 .PHONY: $(STAGES)
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(level)-$(stage))))
@@ -222,7 +297,9 @@ OWN_TOP_STAGE       ?= $(OWN_STAGE)
 OWN_OUT             ?= $(BUILD_DIR)/own_checks/$(OWN_PARTITION_STAGE)-$(OWN_TOP_STAGE)
 
 own_stage = $(if $(filter rhe_top,$(1)),$(OWN_TOP_STAGE),$(OWN_PARTITION_STAGE))
-own_odb = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/$(call own_stage,$(1)).odb
+# The partition's final database is its ECO round's, once that has run.
+own_eco = $(and $(filter rhe_partition,$(1)),$(filter 6_final,$(call own_stage,$(1))),$(wildcard $(ECO_DIR)/6_final.odb))
+own_odb = $(if $(call own_eco,$(1)),$(ECO_DIR)/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/$(call own_stage,$(1)).odb)
 own_run = openroad -exit -no_init -no_splash $(CURDIR)/scripts/$(1).tcl > $(OWN_OUT)/$(2).log 2>&1; \
   status=$$?; grep -v '^\[WARNING STA-1212\]' $(OWN_OUT)/$(2).log; \
   [ $$status -eq 0 ] && tail -n 1 $(OWN_OUT)/$(2).log | grep -q ' PASS$$' || failed="$$failed $(2)"

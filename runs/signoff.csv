@@ -6,15 +6,15 @@ rhe_partition,bench_idle_end_ns,9919
 rhe_partition,bench_idle_start_ns,7819
 rhe_partition,bench_long_field_bytes_per_cycle,64
 rhe_partition,bench_short_rows_per_cycle,1
-rhe_partition,cell_area_um2,6245.1
+rhe_partition,cell_area_um2,6244.99
 rhe_partition,core_area_um2,12636.3
 rhe_partition,die_area_um2,13155.1
 rhe_partition,excepted_endpoints,0
 rhe_partition,exceptions,4
-rhe_partition,hold_slack_ns,0.007168
+rhe_partition,hold_slack_ns,0.008654
 rhe_partition,period_ns,1
-rhe_partition,power_mw,42.4222
-rhe_partition,setup_slack_ns,0.001009
+rhe_partition,power_mw,42.3822
+rhe_partition,setup_slack_ns,0.004841
 rhe_partition,synth_cells,42620
 rhe_partition,timed_endpoints,19268
-rhe_partition,wire_length_um,182253
+rhe_partition,wire_length_um,182260

@@ -10,8 +10,16 @@ mkdir -p "$out/views"
 fail() { echo "FLAT TIMING FAIL: $*"; exit 1; }
 
 # VIEWS
+# The partition's final views are its ECO round's, once that has run.
+results_of() {
+  if [ "$1" = rhe_partition ] && [ -f "$build/rhe_partition/eco/6_final.odb" ]; then
+    echo "$build/rhe_partition/eco"
+  else
+    echo "$build/$1/results/asap7/$1/base"
+  fi
+}
 for level in rhe_partition rhe_top; do
-  LEVEL=$level RESULTS=$build/$level/results/asap7/$level/base VIEWS_DIR=$out/views \
+  LEVEL=$level RESULTS=$(results_of $level) VIEWS_DIR=$out/views \
     openroad -no_init -no_splash -exit scripts/level_views.tcl > "$out/views/$level.log" 2>&1 \
     || fail "views of $level, see $out/views/$level.log"
   read -r _ stage parasitics source < "$out/views/$level.source"

@@ -31,14 +31,17 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 # MACROS
+# The partition's views are written from its ECO'd routed database, which
+# also gives its GDS (make rhe_partition-abstract).
 [vars]
-partition = "build/rhe_partition/results/asap7/rhe_partition/base"
+views = "build/rhe_partition/views"
+partition = "build/rhe_partition/eco"
 
 [[macro]]
 name = "rhe_partition"
-lef = "$partition/rhe_partition.lef"
+lef = "$views/rhe_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/rhe_partition_slow.lib", typical = "$partition/rhe_partition_typical.lib", fast = "$partition/rhe_partition_fast.lib" }
+lib = { slow = "$views/rhe_partition_slow.lib", typical = "$views/rhe_partition_typical.lib", fast = "$views/rhe_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -33,12 +33,12 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/rhe_top_func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # MACROS
-PARTITION_RESULTS ?= $(PROJECT_DIR)/build/rhe_partition/results/asap7/rhe_partition/base
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rhe_partition/views
 MACROS = fakeregfile_128x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
-  $(PARTITION_RESULTS)/rhe_partition.lef
+  $(PARTITION_VIEWS)/rhe_partition.lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-  $(PARTITION_RESULTS)/rhe_partition_slow.lib
+  $(PARTITION_VIEWS)/rhe_partition_slow.lib
 
 # CORNERS
 # The SRAMs have a typical view only; it stands in at both corners. Each
@@ -46,9 +46,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib
 export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-  $(PARTITION_RESULTS)/rhe_partition_slow.lib
+  $(PARTITION_VIEWS)/rhe_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-  $(PARTITION_RESULTS)/rhe_partition_fast.lib
+  $(PARTITION_VIEWS)/rhe_partition_fast.lib
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # SYNTHESIS
@@ -70,7 +70,7 @@ export SCAN_EXCLUDE = *reset_first_q* *meta_q*
 # and a channel, 2 um to the north edge; plus one grid step each way (0.432
 # and 2.16 um), which the core loses when it snaps to rows and tracks. The
 # strip revision sets the outline itself.
-PARTITION_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_RESULTS)/rhe_partition.lef)
+PARTITION_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_VIEWS)/rhe_partition.lef)
 export FLOORPLAN_OUTLINE ?= $(shell echo $(PARTITION_SIZE) | awk '{ printf "0 0 %.3f %.3f", \
   $(WEST_STRIP) + 2 * $$1 + $(PARTITION_CHANNEL) + $(EAST_STRIP) + 0.432, \
   $(SOUTH_STRIP) + 2 * $$2 + $(PARTITION_CHANNEL) + 2.0 + 2.16 }')
@@ -96,22 +96,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core {16 17 18 19} clk_fabric {20}
 
 # CLOCK TREE
-# The partitions' abstract from placement times its ports against an ideal
-# clock (clock to output 124 ps at SS), so its registers count as clocked
-# at its clock pin, and the top's registers are balanced with that pin, not
-# with its max_clock_tree_path (10.2 ns at SS), which is the placed
-# netlist's unbuffered clock net. The partition clock pins join the register
-# tree through stand-in flops. The SRAMs stay on the tree. The roots'
-# double spacing went: with it on some 160 gate trees, global routing
-# overflowed by 30,000 in the south strip under partition 0.
-export PRE_CTS_TCL            = $(TOP_DIR)/cts_before.tcl
+# The partitions' clock pins stay on the tree: their views, written from the
+# routed partition, give the tree's insertion delay inside (312 to 376 ps at
+# SS), and the tree builder reaches each pin that much earlier. The SRAMs
+# stay on the tree too. The roots' double spacing went: with it on some 160
+# gate trees, global routing overflowed by 30,000 in the south strip under
+# partition 0.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_after.tcl
-export CTS_REPAIR_TCL         = $(FLOW_SCRIPTS)/post_cts.tcl
-# The tree's skew leaves some 4,000 hold violators, too many for the
-# buffer limit (RSZ-0060); repair takes only those below -50 ps.
-export HOLD_SLACK_MARGIN      = -50
+export CTS_REPAIR_TCL         = $(TOP_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 # The kit's technology LEF has no antenna rules.
@@ -122,5 +117,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # FINISH
+# The typical view serves the hand-off's timing model only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+  $(PARTITION_VIEWS)/rhe_partition_typical.lib
 # The fake SRAMs have no layout, so the GDS merge must accept empty cells.
 export GDS_ALLOW_EMPTY = fake.*
