@@ -446,6 +446,82 @@ def small(lanes):
     return case
 
 
+# LAST COLUMNS
+# Settings B drops the row's last column from the key, so the last hashed
+# column is then the one before it.
+
+LAST_FIXED_COLUMNS = [
+    Column("id", INT, width=8),
+    Column("code", UINT, width=2),
+    Column("name", CHAR, width=48, ascii=True, latin1=True, strip=True),
+    Column("amount", FLOAT, width=8),
+]
+LAST_FIXED_NULLS = [set(), {"amount"}, {"name"}, {"name", "amount"}, {"id", "code"},
+                    {"id", "code", "name", "amount"}, {"code"}]
+
+
+def last_fixed(lanes):
+    schema = Schema(LAST_FIXED_COLUMNS)
+    keys_b = {"id", "code", "name"}
+    case = Case("last_fixed", lanes, schema.descriptors(), schema.descriptors(keys_b),
+                tables=(1, 3), copies=(0, 1))
+    rng = case.rng
+    names = [b"", b"A", b"  ", b"Q" * case.size, b"x" + b" " * 46 + b"Z", b"\xc0" * 48]
+    names += [b"T" * length for length in strip_lengths(case.size) if length <= 48]
+    for i in range(21):
+        if i < len(names):
+            name = names[i]
+        else:
+            name = string_field(rng, case.size, 48)[:48]
+        values = {"id": random_integer(rng, 8), "code": random_integer(rng, 2), "name": name,
+                  "amount": random_float(rng, 8)}
+        nulls = LAST_FIXED_NULLS[i % len(LAST_FIXED_NULLS)]
+        for column in nulls:
+            del values[column]
+        case.add(schema.row(values, nulls, slot_filler=rng.randrange(256)))
+    return case
+
+
+LAST_VARIABLE_COLUMNS = [
+    Column("id", INT, width=4),
+    Column("label", CHAR, width=6, ascii=True, strip=True),
+    Column("note", VARCHAR, latin1=True, strip=True),
+    Column("data", VARBINARY),
+]
+
+
+def last_variable(lanes):
+    schema = Schema(LAST_VARIABLE_COLUMNS)
+    keys_b = {"id", "label", "note"}
+    case = Case("last_variable", lanes, schema.descriptors(), schema.descriptors(keys_b),
+                tables=(2, 0), copies=(1, 0))
+    rng, size = case.rng, case.size
+
+    def add(note, data, nulls=()):
+        values = {"id": random_integer(rng, 4), "label": mixed_text(rng, rng.randrange(7)),
+                  "note": note}
+        if data is not None:
+            values["data"] = data
+        case.add(schema.row(values, nulls))
+
+    # the last field at the chunk corners and across beats
+    for length in strip_lengths(size) + [40, 100, 200, 400]:
+        add(string_field(rng, size, 20)[:20], rng.randbytes(length))
+
+    # rows that end exactly on a beat and one byte past it
+    base = len(schema.row({"id": 0, "label": b"", "note": b"", "data": b""}))
+    for total in (BEAT_BYTES, BEAT_BYTES + 1, 2 * BEAT_BYTES):
+        add(b"", rng.randbytes(total - base))
+
+    # null last fields, with length 0 and with a length that is honoured
+    add(b"note", None, {"data"})
+    add(b"", rng.randbytes(30), {"data"})
+    add(solid_text(rng, 2 * size), rng.randbytes(3), {"note"})
+    add(b"", rng.randbytes(70), {"id", "label", "note", "data"})
+    add(b" " * (size + 3), b"")
+    return case
+
+
 BUILDERS = {
     "workload_long": workload_long,
     "workload_short": workload_short,
@@ -454,6 +530,8 @@ BUILDERS = {
     "limits": limits,
     "commit_long": commit_long,
     "small": small,
+    "last_fixed": last_fixed,
+    "last_variable": last_variable,
 }
 
 

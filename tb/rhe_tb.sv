@@ -239,6 +239,8 @@ module rhe_tb;
   // settings its result must match.
   int ticket_row [MaxTickets];
   int ticket_code [MaxTickets];
+  int ticket_lead [MaxTickets];
+  int ticket_pause [MaxTickets];
   int ticket_count = 0;
   int send_queue [$];
   int expect_queue [$];
@@ -251,6 +253,8 @@ module rhe_tb;
     for (int row = first; row < first + count; row++) begin
       ticket_row[ticket_count] = row;
       ticket_code[ticket_count] = code;
+      ticket_lead[ticket_count] = 0;
+      ticket_pause[ticket_count] = 0;
       send_queue.push_back(ticket_count);
       expect_queue.push_back(ticket_count);
       ticket_count = ticket_count + 1;
@@ -275,6 +279,9 @@ module rhe_tb;
   int pause_beat = 0;
   bit dma_paused = 1'b0;
 
+  // Idle cycles owed before a ticket's first beat or before its last beat
+  int idle_left = 0;
+
   task automatic offer_beat();
     logic [639:0] beat;
     beat = beat_mem[row_first(ticket_row[drive_ticket]) + drive_beat];
@@ -295,6 +302,7 @@ module rhe_tb;
     if (driver_hold && rst_core_n && driver_saw_reset) begin
       driver_hold = 1'b0;
       drive_ticket = -1;
+      idle_left = 0;
       if (send_queue.size() != 0) begin
         drive_ticket = send_queue.pop_front();
         drive_beat = 0;
@@ -323,11 +331,21 @@ module rhe_tb;
           if (drive_ticket < 0 && send_queue.size() != 0) begin
             drive_ticket = send_queue.pop_front();
             drive_beat = 0;
+            idle_left = ticket_lead[drive_ticket];
+          end else if (taken && drive_ticket >= 0
+                       && drive_beat == row_beats(ticket_row[drive_ticket]) - 1) begin
+            idle_left = ticket_pause[drive_ticket];
           end
           dma_paused = pause_armed && drive_ticket == pause_ticket && drive_beat == pause_beat;
-          if (drive_ticket >= 0 && !dma_paused && int'(gap_random % 100) >= gap_percent)
+          if (drive_ticket >= 0 && idle_left > 0) begin
+            idle_left = idle_left - 1;
+            ingress_tvalid <= 1'b0;
+          end else if (drive_ticket >= 0 && !dma_paused
+                       && int'(gap_random % 100) >= gap_percent) begin
             offer_beat();
-          else ingress_tvalid <= 1'b0;
+          end else begin
+            ingress_tvalid <= 1'b0;
+          end
         end
       end
     end
@@ -1054,6 +1072,25 @@ module rhe_tb;
                      lost_count, done_count));
   endtask
 
+  // Every row of the case once, each behind its own DMA idle gap and with a
+  // pause before the last beat of a row of two beats or more. Leads of 120
+  // cycles and more meet an engine with every partition idle. A case of an odd
+  // row count moves each row to the next partition in the next pass.
+  task automatic spaced_rows(input int code, input int pass);
+    int leads [13] = '{0, 1, 2, 3, 4, 6, 9, 14, 22, 35, 60, 120, 250};
+    int pauses [8] = '{1, 2, 3, 5, 8, 13, 30, 70};
+    int first_ticket;
+    int row;
+    first_ticket = ticket_count;
+    queue_rows(0, case_rows, code);
+    for (int ticket = first_ticket; ticket < ticket_count; ticket++) begin
+      row = ticket_row[ticket];
+      ticket_lead[ticket] = leads[(row + 5 * pass) % 13];
+      ticket_pause[ticket] = pauses[(row + 3 * pass) % 8];
+    end
+    wait_results(20000, $sformatf("spaced rows of %s, pass %0d", case_name, pass));
+  endtask
+
   // RUN: COMMIT ON AN IDLE ENGINE
   task automatic run_commit_idle();
     load_case("small");
@@ -1072,6 +1109,17 @@ module rhe_tb;
     wait_commit(copy_of[SettingA], "commit back to A");
     queue_rows(0, case_rows, ExpectA);
     wait_results(20000, "rows with settings A again");
+
+    // Spaced rows ending in a fixed or a variable column
+    for (int index = 0; index < 2; index++) begin
+      load_case(index == 0 ? "last_fixed" : "last_variable");
+      for (int setting = SettingA; setting <= SettingB; setting++) begin
+        wait_engine_idle($sformatf("before the spaced rows of %s", case_name));
+        commit_into_standby(setting, $sformatf("commit of the spaced rows of %s", case_name));
+        for (int pass = 0; pass < 2; pass++)
+          spaced_rows(setting == SettingA ? ExpectA : ExpectB, pass);
+      end
+    end
   endtask
 
   // RUN: COMMIT BEHIND A LONG ROW

@@ -102,11 +102,12 @@ export SCAN_CHAINS           = clk_core {16 17 18 19} clk_fabric {20}
 # stay on the tree too. The roots' double spacing went: with it on some 160
 # gate trees, global routing overflowed by 30,000 in the south strip under
 # partition 0.
+export PRE_CTS_TCL            = $(TOP_DIR)/cts_before.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_after.tcl
 export CTS_REPAIR_TCL         = $(TOP_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 5
 
 # ROUTING
 # The kit's technology LEF has no antenna rules.

@@ -42,5 +42,26 @@ $reset_iterm connect [$block findNet [get_full_name $branch_net]]
 estimate_parasitics -placement
 puts "Reset synchronizer: [get_full_name $reset_clock] on [get_full_name $branch_net], arrival [get_property $reset_clock arrival_max_rise] ps"
 
+# INGRESS INPUT HOLD
+# Each ingress data input is referred to the mean register, whose clock path
+# shares little with the slice's, so 5% OCV on some 650 ps of tree costs the
+# inputs 60 to 90 ps of hold at SS, against some 300 ps of setup to spare.
+# Their port buffers become hold buffers in place, which halves the hold
+# delay that repair must add in the crowded ingress column.
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+foreach port [get_ports {ingress_tdata[*] ingress_tkeep[*] ingress_tlast}] {
+  foreach pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction==input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $hold_master
+      incr swapped
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Ingress input hold: $swapped port buffers are [$hold_master getName]"
+
 # REPAIR
 source $::env(CTS_REPAIR_TCL)
