@@ -24,53 +24,102 @@ report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 global_route -start_incremental
 
-# STAGING FANOUT
-# queue_head_q[0] reaches 92 gates through place2073 on one long net, whose
-# far pins see 0.34 ns. A buffer in the middle of each half of the gates
-# takes them off it; the three placement buffers stay on the driver.
-set gates {}
-foreach pin [get_pins -of_objects [get_nets u_staging/net2072] -filter "direction==input"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[string match u_staging/place* [[$iterm getInst] getName]]} continue
-  lassign [$iterm getAvgXY] ok x y
-  lappend gates [list $x $y [get_full_name $pin]]
-}
-set gates [lsort -integer -index 0 $gates]
-set half [expr {[llength $gates] / 2}]
-set unit [$block getDbUnitsPerMicron]
-foreach side {west east} group [list [lrange $gates 0 $half-1] [lrange $gates $half end]] {
-  set sum_x 0
-  set sum_y 0
-  foreach gate $group {
-    set sum_x [expr {$sum_x + [lindex $gate 0]}]
-    set sum_y [expr {$sum_y + [lindex $gate 1]}]
+# SLEW
+# A net whose far pins are over the slew limit is split by position: its
+# gates, in two halves from west to east, each get a BUFx10 at their centre,
+# and buffers that placement left on the net stay on the driver. In the run
+# of partition_eco this was one net in u_staging, queue_head_q[0] reaching
+# 92 gates through place2073 (0.34 ns at the far pins). repair_design finds
+# such nets but sizes its fix from wire-load estimates (EST-0027), so the
+# buffers are placed here.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
   }
-  set at [list [expr {$sum_x / [llength $group] / double($unit)}] [expr {$sum_y / [llength $group] / double($unit)}]]
-  insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -load_pins [lmap gate $group { lindex $gate 2 }] \
-    -location $at -buffer_name eco_slew_${side}_ -net_name eco_slew_${side}_
-  puts "eco_slew_$side: [llength $group] gates at $at"
 }
-lappend touched u_staging/net2072
+set unit [$block getDbUnitsPerMicron]
+set splits 0
+foreach net_name [lsort -unique $slew_nets] {
+  set gates {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [lindex [split [[$iterm getInst] getName] /] end]
+    if {[string match place* $leaf]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend gates [list $x $y [get_full_name $pin]]
+  }
+  if {[llength $gates] < 8} {
+    puts "slew: $net_name has [llength $gates] gates; not split"
+    continue
+  }
+  set gates [lsort -integer -index 0 $gates]
+  set half [expr {[llength $gates] / 2}]
+  incr splits
+  foreach side {west east} group [list [lrange $gates 0 $half-1] [lrange $gates $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach gate $group {
+      set sum_x [expr {$sum_x + [lindex $gate 0]}]
+      set sum_y [expr {$sum_y + [lindex $gate 1]}]
+    }
+    set at [list [expr {$sum_x / [llength $group] / double($unit)}] [expr {$sum_y / [llength $group] / double($unit)}]]
+    insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -load_pins [lmap gate $group { lindex $gate 2 }] \
+      -location $at -buffer_name eco_slew_${splits}_${side}_ -net_name eco_slew_${splits}_${side}_
+    puts "eco_slew_${splits}_$side: $net_name, [llength $group] gates at $at"
+  }
+  lappend touched $net_name
+}
 
 # UNGATED REGISTER BRANCH
 # clk_core_regs clocks reset_first_q, reset_second_q, clock_enable_q and
-# clkload0. Its root taps the delay chain two stages (about 50 ps at SS, 30
-# at FF) earlier, which brings the two port registers to the mean of the
-# gated ones and keeps the branch's own skew.
-disconnect_pin delaynet_27_clk_core clkbuf_regs_0_clk_core/A
-connect_pin delaynet_25_clk_core clkbuf_regs_0_clk_core/A
-foreach stage {26 27} {
-  delete_instance delaybuf_${stage}_clk_core
-  delete_net delaynet_${stage}_clk_core
+# clkload0. Its root moves two stages (about 50 ps at SS, 30 at FF) up the
+# delay chain that feeds it, which brought the two port registers to the mean
+# of the gated ones in partition_eco, and keeps the branch's own skew. The
+# two delay buffers go.
+set root clkbuf_regs_0_clk_core/A
+proc branch_arrival {} {
+  set clk [get_pins reset_first_q*/CLK]
+  return "[get_full_name $clk] arrives at [sta::format_time [sta::vertex_worst_arrival_path [sta::pin_vertex $clk] max] 3]"
 }
-lappend touched delaynet_25_clk_core
+catch {puts "before: [branch_arrival]"}
+set tap [get_full_name [get_nets -of_objects [get_pins $root]]]
+set chain {}
+for {set stage 0} {$stage < 2} {incr stage} {
+  set drivers [get_pins -of_objects [get_nets $tap] -filter "direction==output"]
+  set driver [[sta::sta_to_db_pin $drivers] getInst]
+  if {![string match delaybuf_* [$driver getName]]} {
+    error "the branch root's chain has no delay buffer at stage $stage ([$driver getName])"
+  }
+  if {[llength [get_pins -of_objects [get_nets $tap] -filter "direction==input"]] != 1} {
+    error "$tap feeds more than the chain"
+  }
+  lappend chain [$driver getName] $tap
+  set tap [get_full_name [get_nets -of_objects [get_pins [$driver getName]/A]]]
+}
+disconnect_pin [get_full_name [get_nets -of_objects [get_pins $root]]] $root
+connect_pin $tap $root
+foreach {inst net} $chain {
+  delete_instance $inst
+  delete_net $net
+}
+lappend touched $tap
+catch {puts "after: [branch_arrival]"}
 
 # SCAN NEIGHBOURS
-# Two chain links leave the earlier branch for the gated tree: their hold
-# slack falls by the same 30 ps at FF. Each gets buffers until 20 ps remain.
+# Chain links that leave the branch for the gated tree lose the same 30 ps
+# of hold at FF. Each scan input under 5 ps gets buffers until 20 ps remain
+# (two links in partition_eco).
 set holds 0
-foreach si {u_aligner/pointer_q[0]$_SDFFE_PP0P_/SI u_descriptor_store/table_last_q[48]$_DFFE_PP_/SI} {
-  set iterm [sta::sta_to_db_pin [get_pins $si]]
+foreach pin [get_pins -hierarchical */SI] {
+  set si [get_full_name $pin]
+  if {[get_property $pin slack_min] >= 5} continue
+  set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] ok x y
   set at [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
   for {set count 0} {$count < 3} {incr count} {
@@ -82,6 +131,7 @@ foreach si {u_aligner/pointer_q[0]$_SDFFE_PP0P_/SI u_descriptor_store/table_last
       -buffer_name eco_hold_[incr holds]_ -net_name eco_hold_${holds}_
   }
 }
+puts "$holds hold buffers on scan inputs"
 
 # PLACE
 # Only the new buffers move.
