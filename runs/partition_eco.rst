@@ -52,3 +52,18 @@ hold slack              +7.2 ps             +8.7 ps
 The ECO round takes about 12 minutes on 10 cores, most of it in the detailed
 route. Any later detailed route on this database must lift the clock nets'
 spacing rule in the same way.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make NUM_CORES=10 rhe_partition-abstract`` rebuilt the partition on an
+empty build folder, from synthesis through the ECO round and the three
+timing views, at commit ``5893274``, whose ECO script finds its nets and
+scan links from the reports instead of naming them. It found the same net
+(``u_staging/net2072``, 93 gates) and the same two scan links (5 hold
+buffers). The flow's report after the ECO read -2.7 ps setup and +8.7 ps
+hold; ``signoff run signoff/rhe_partition.toml -j 8 --record`` on the result
+gave SIGNOFF PASS (28 checks) with setup +4.841 ps and hold +8.654 ps, the
+same figures as the first ECO'd database, so ``runs/signoff.csv`` did not
+change. Mutants: 4 survivors in the partition's run (27, 30, 110, 111),
+within its bar.

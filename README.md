@@ -13,9 +13,16 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Top level after placement](runs/images/rhe_top_place.png)
 
 The design is **not signed off**. The partition passes its full sign-off run
-(SIGNOFF PASS, after an ECO round on the routed database); the top is placed,
-through its clock tree and global route, and not yet routed or judged. The
-open items are listed in `signoff/pending`.
+(SIGNOFF PASS, after an ECO round on the routed database), and was rebuilt
+from a clean checkout to that ECO'd database at commit `5893274`. The top is
+placed and through its clock tree on the routed partition's views
+(`runs/top_cts_second.rst`); it has not been routed to GDS or judged by a
+full sign-off run yet. The open items are listed in `signoff/pending` and
+below.
+
+**RTL freeze.** The RTL is frozen at commit `096538e`, the last change to
+`rtl/`. From there it changes only for a reason from a report, a review
+finding or a failing test, named in the commit.
 
 ## Targets and results
 
@@ -87,4 +94,14 @@ output; point it at a cache folder with a link if you like.
   tree is rebuilt (`runs/top_cts_first.rst`).
 - The top's mutant score is listed in `signoff/pending` with its figure. The top has not been routed to GDS
   or judged by a full sign-off run yet, and the south-strip revision is not
-  built.
+  built. Its global route last ended with an overflow of 148 (layer
+  adjustment 0.10, 5,321 hold buffers); the adjustment is now 0.05, with
+  4,772 hold buffers, and that route has not run.
+- The own checks (flat timing, idle power, SLVT share, channels, utilization,
+  port skew, scan shift) have not yet run on final databases of both levels;
+  the figures above name the stage they ran on.
+- The top's IR analysis takes signoff's default sources (every top strap),
+  not bump positions, which shows less drop than bumps would.
+- `make signoff` runs the sign-off command on both levels and the own
+  checks, and rebuilds every level first; the SDCs source the installed
+  `/opt/signoff/sdc.tcl`.
