@@ -150,6 +150,31 @@ rhe_partition-eco: rhe_partition-final
 	  echo $$key > $(call keys,rhe_partition)/eco; \
 	fi
 
+# TOP ECO
+# The same kind of round on the routed top: eco/rhe_top_eco.tcl on its
+# 6_final.odb, then its GDS streamed again. It has been tried only on the
+# top's placed databases, with estimated wires and without its routing
+# steps; it has not run on a routed top, and sign-off reads the final stage.
+TOP_ECO_DIR    := $(BUILD_DIR)/rhe_top/eco
+TOP_ECO_SCRIPT := $(CURDIR)/eco/rhe_top_eco.tcl
+
+.PHONY: rhe_top-eco
+rhe_top-eco: rhe_top-final
+	@mkdir -p $(TOP_ECO_DIR)/logs $(call keys,rhe_top)
+	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk \
+	    --sections FINISH --previous $(call keys,rhe_top)/final \
+	    --extra '$(DONT_USE_CELLS)' --files $(TOP_ECO_SCRIPT)) || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_top)/eco 2>/dev/null)" ]; then \
+	  echo "rhe_top eco: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_top)/eco; \
+	  ECO_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top) LOG_DIR=$(TOP_ECO_DIR)/logs \
+	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  $(call orfs,rhe_top) RESULTS_DIR=$(TOP_ECO_DIR) OBJECTS_DIR=$(TOP_ECO_DIR)/objects \
+	    LOG_DIR=$(TOP_ECO_DIR)/logs do-gds && \
+	  echo $$key > $(call keys,rhe_top)/eco; \
+	fi
+
 # TOP VIEWS
 # The top's own LEF and Liberty for the hand-off, written like the
 # partition's, one corner a session, from its final database.
@@ -176,7 +201,9 @@ rhe_top-views: rhe_top-final
 
 # HAND-OFF
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of each level,
-# gathered in HANDOFF_DIR. The partition's come from its ECO round.
+# gathered in HANDOFF_DIR. The partition's come from its ECO round; the
+# top's from its final stage, since its ECO round has not run on a routed
+# top yet.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
 # $(1) level, $(2) final results, $(3) views
@@ -297,9 +324,9 @@ OWN_TOP_STAGE       ?= $(OWN_STAGE)
 OWN_OUT             ?= $(BUILD_DIR)/own_checks/$(OWN_PARTITION_STAGE)-$(OWN_TOP_STAGE)
 
 own_stage = $(if $(filter rhe_top,$(1)),$(OWN_TOP_STAGE),$(OWN_PARTITION_STAGE))
-# The partition's final database is its ECO round's, once that has run.
-own_eco = $(and $(filter rhe_partition,$(1)),$(filter 6_final,$(call own_stage,$(1))),$(wildcard $(ECO_DIR)/6_final.odb))
-own_odb = $(if $(call own_eco,$(1)),$(ECO_DIR)/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/$(call own_stage,$(1)).odb)
+# A level's final database is its ECO round's, once that has run.
+own_eco = $(and $(filter 6_final,$(call own_stage,$(1))),$(wildcard $(BUILD_DIR)/$(1)/eco/6_final.odb))
+own_odb = $(if $(call own_eco,$(1)),$(BUILD_DIR)/$(1)/eco/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/$(call own_stage,$(1)).odb)
 own_run = openroad -exit -no_init -no_splash $(CURDIR)/scripts/$(1).tcl > $(OWN_OUT)/$(2).log 2>&1; \
   status=$$?; grep -v '^\[WARNING STA-1212\]' $(OWN_OUT)/$(2).log; \
   [ $$status -eq 0 ] && tail -n 1 $(OWN_OUT)/$(2).log | grep -q ' PASS$$' || failed="$$failed $(2)"

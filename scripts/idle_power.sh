@@ -10,10 +10,10 @@ mkdir -p "$out/views"
 fail() { echo "IDLE POWER FAIL: $*"; exit 1; }
 
 # VIEWS
-# The partition's final views are its ECO round's, once that has run.
+# A level's final views are its ECO round's, once that has run.
 results_of() {
-  if [ "$1" = rhe_partition ] && [ -f "$build/rhe_partition/eco/6_final.odb" ]; then
-    echo "$build/rhe_partition/eco"
+  if [ -f "$build/$1/eco/6_final.odb" ]; then
+    echo "$build/$1/eco"
   else
     echo "$build/$1/results/asap7/$1/base"
   fi

@@ -28,9 +28,9 @@ netlist_of() {
   local results=$build/$1/results/asap7/$1/base
   local stage
   for stage in ${2:-6_final 4_cts 3_place}; do
-    # The partition's final netlist is its ECO round's, once that has run.
-    if [ "$stage" = 6_final ] && [ "$1" = rhe_partition ] && [ -f "$build/rhe_partition/eco/6_final.v" ]; then
-      echo "$build/rhe_partition/eco/6_final.v"
+    # A level's final netlist is its ECO round's, once that has run.
+    if [ "$stage" = 6_final ] && [ -f "$build/$1/eco/6_final.v" ]; then
+      echo "$build/$1/eco/6_final.v"
       return
     fi
     if [ "$stage" = 6_final ] && [ -f "$results/6_final.v" ]; then

@@ -116,6 +116,21 @@ export SKIP_ANTENNA_REPAIR = 1
 # partition 0 kept an overflow of 85, one or two tracks in each gcell of a
 # single column across it.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# The frame array's read and the dispatch to the link ports cross the south
+# strip, 100 to 300 um. The router's plain layer choice left them on M2 to
+# M4 (46 to 20 ohm/um), and the worst path at global route was -163 ps
+# against -16 ps with the placement estimate. With resistance-aware layer
+# assignment, which lifts such nets to M6 and M7 (12 ohm/um), the same
+# placement read -43 ps before repair, in trial global routes from the
+# tree's database.
+export ENABLE_RESISTANCE_AWARE = 1
+# The detailed router does not converge on this floorplan: 51,251 markers
+# after the first pass and 32,400 after the fourth, 27,000 of them in the
+# south strip under the frame array (x 20 to 100 um, y 0 to 20 um). This
+# first pass stops the router after its fourth pass (passes 0 to 3) so that
+# the top reaches GDS and sign-off with its routing misses known; the cure is
+# more room for the frame array (the strip revision), not more passes.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The typical view serves the hand-off's timing model only.

@@ -1,0 +1,176 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# TIMING
+# Port budgets count from the built tree, as in the post-CTS hook, and
+# scan_en is free as in the tree's repair, so that shift paths keep their
+# hold repair. The routed layout's parasitics serve both corners: ASAP7 has
+# one RC set.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set eco $::env(ECO_DIR)
+set unit [$block getDbUnitsPerMicron]
+
+proc report_state {label} {
+  puts "== $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "routed database"
+
+# SNAPSHOT
+# Master and place of every instance: any that is new, resized or moved by
+# this round has its nets' wires destroyed and routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+# OPEN
+remove_fillers
+global_route -start_incremental
+
+# SLICE GATE ENABLES
+# ingress_tvalid reaches the two slice load gates' ENA through an OAI21,
+# whose largest size in the library is x1. Under the routed wire to the gate
+# it slewed to 130 ps, and the gates' enable setup missed by 17 ps after
+# global route, where repair could neither size nor buffer it. The input
+# budget refers to the slice registers' clock, some 140 ps after the gates'.
+# A BUFx6f at the driver takes the wire; it is placed next to the driver.
+foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
+  set slack [get_property $pin slack_max]
+  puts "[get_full_name $pin]: setup slack $slack"
+  if {$slack >= 5} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  set at [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name $net] -location $at \
+    -buffer_name eco_enable_ -net_name eco_enable_
+  puts "[get_full_name $pin]: buffered at $at, setup slack [get_property $pin slack_max]"
+}
+
+# SETUP
+# Sizing and Vt swaps only, which keep every net and so the extracted wires.
+repair_timing -setup -sequence sizeup,swap -setup_margin 2 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -max_passes 20 -verbose
+report_worst_slack -max
+
+# HOLD
+# The endpoints that the tree's repair left (RSZ-0064), and any that routing
+# made: a delay cell in front of the pin, repeated until it holds 6 ps at
+# both corners, while its setup keeps 10 ps. The new nets are short and
+# unextracted until the final extraction.
+set hold_cell HB1xp67_ASAP7_75t_L
+set holds 0
+set refused {}
+for {set round 0} {$round < 4} {incr round} {
+  # Path ends lapse once the netlist changes: keep the pins' names.
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 2000 \
+    -endpoint_path_count 1] { get_full_name [$end pin] }]
+  if {[llength $pins] == 0} break
+  puts "hold round $round: [llength $pins] endpoints under 6 ps"
+  foreach pin $pins {
+    if {$pin in $refused} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    if {[get_property $sta_pin slack_max] < 30} {
+      lappend refused $pin
+      puts "hold: $pin has [get_property $sta_pin slack_max] ps of setup; no buffer"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    lassign [$iterm getAvgXY] ok x y
+    set at [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location $at \
+      -buffer_name eco_hold_[incr holds]_ -net_name eco_hold_${holds}_
+  }
+}
+puts "$holds hold buffers; [llength $refused] endpoints refused for setup"
+report_worst_slack -min
+
+# PLACE
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# WIRES
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set now [list [[$inst getMaster] getName] $x $y]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[[$inst getMaster] isFiller]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched [$net getName] }
+  }
+}
+set touched [lsort -unique $touched]
+puts "$changed instances new, resized or moved; [llength $touched] nets to route again"
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# ROUTE
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "[expr {[llength $rules] / 2}] nets route without their non-default rule"
+global_route -end_incremental
+detailed_route -output_drc $eco/6_eco_drc.rpt -output_maze $eco/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} { error "ECO left unrouted nets" }
+foreach {net rule} $rules { $net setNonDefaultRule $rule }
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# WRITE
+# Database and DEF before extraction, which drops the router's patches.
+write_db $eco/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $eco/6_final.def
+write_verilog $eco/6_final.v -remove_cells [find_physical_only_masters]
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco/6_final.sdc
+
+# REPORT
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco/6_final.spef
+read_spef -corner slow $eco/6_final.spef
+read_spef -corner fast $eco/6_final.spef
+report_state "after the ECO"
