@@ -22,6 +22,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   NUM_CORES=$(NUM_CORES) \
   PARTITION_VIEWS=$(VIEWS_DIR) \
+  PARTITION_GDS=$(BUILD_DIR)/rhe_partition/eco/6_final.gds \
   'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 orfs_value = $(patsubst $(2):%,%,$(shell $(call orfs,$(1)) print-$(2) 2>/dev/null | grep '^$(2):'))
@@ -260,6 +261,18 @@ $(1)-report:
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
+
+# LAYOUT PICTURE
+# A picture of a level's routed database (IMAGE_ODB, the top's final one
+# unless told) for the run records.
+IMAGE_ODB ?= $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base/6_final.odb
+IMAGE_PNG ?= $(BUILD_DIR)/images/layout.png
+
+.PHONY: layout-image
+layout-image:
+	@mkdir -p $(dir $(IMAGE_PNG))
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(IMAGE_ODB) REPORT_IMAGE=$(IMAGE_PNG) \
+	  openroad -exit -no_init -no_splash scripts/layout_image.tcl
 
 # PLACEMENT GATES
 # Held on the partition after global placement in CI; CHECK_LEVEL and

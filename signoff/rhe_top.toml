@@ -71,3 +71,47 @@ reason = "scan flops are swapped in after synthesis and the chains stitched afte
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes every transfer as a single one: HTRANS[1] tells NONSEQ and SEQ from IDLE and BUSY, and bit 0, which tells SEQ from NONSEQ and BUSY from IDLE, changes nothing here (AMBA AHB-Lite, the transfer types)"
+
+# CLOCK-DOMAIN CROSSINGS
+# clk_core and clk_fabric are unrelated. Requests, acknowledges and status
+# cross through two-stage synchronizers (rhe_sync); the values behind a
+# request are held in registers that load only while request and acknowledge
+# are both low, and are taken on the far side only behind the synchronized
+# request or acknowledge (DR-16 in the design review).
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "engine_idle", "u_ahb_slave.catalog_request", "u_ahb_slave.commit_request", "u_catalog.catalog_acknowledge", "u_commit.active_copy", "u_commit.commit_acknowledge", "u_commit.commit_needed"]
+reason = "single-bit levels of the commit and catalog handshakes and the status bits, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_fabric_reset_sync.reset_first_q", "u_fabric_reset_sync.reset_second_q"]
+reason = "asynchronous assertion, synchronous release of the fabric reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.reset_first_q", "u_core_reset_sync.reset_second_q"]
+reason = "asynchronous assertion, synchronous release of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_table", "u_ahb_slave.held_copy", "u_ahb_slave.held_seed"]
+reason = "commit values, held while the commit request is up; the core copies them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.catalog_held_data", "u_ahb_slave.catalog_held_word", "u_ahb_slave.catalog_held_copy", "u_ahb_slave.catalog_held_write"]
+reason = "catalog write, held while the catalog request is up; the core writes the SRAM on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_catalog.catalog_error", "u_catalog.catalog_read_data"]
+reason = "catalog answer, held while the acknowledge is up; the slave takes it on its synchronized acknowledge"

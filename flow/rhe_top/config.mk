@@ -137,4 +137,7 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
   $(PARTITION_VIEWS)/rhe_partition_typical.lib
 # The fake SRAMs have no layout, so the GDS merge must accept empty cells.
+# The partition's layout is its ECO round's GDS.
 export GDS_ALLOW_EMPTY = fake.*
+PARTITION_GDS ?= $(PROJECT_DIR)/build/rhe_partition/eco/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)

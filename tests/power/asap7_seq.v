@@ -48,3 +48,16 @@ module ICGx3_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
   always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;
   assign GCLK = CLK & open;
 endmodule
+
+// The top's slice gates are ICGx4 (flow/rhe_top/cts_before.tcl).
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
