@@ -6,19 +6,23 @@ working concrete cases through it (area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards). A second review later read the plan and the
 requirements again. Every finding below held for the plan; the fix is in the
-specification and the design. The last column names the testbench run (by its
-``+test`` name) or the flow run that covers the finding, and whether it passes
-is recorded in the run records.
+specification and the design. The fifth column names the testbench run (by
+its ``+test`` name) or the flow run that covers the finding; the last gives its
+result. Bench results are those of the sign-off command's bench group on the
+RTL of each level, run by ``make ci`` at commit ``773bd25`` (16 of 16 runs at
+the top, 15 of 15 in the partition); the four-state run is ``rhe_xcheck_tb``
+in the same target. Flow results name their run record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 36 8 26 14 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - DR-1
      - Commit on an idle engine. Every root clock gate is shut because ``wake``
        is low, so the 64 descriptor writes and the seed load are lost and the
@@ -29,6 +33,7 @@ is recorded in the run records.
        stays up through the reload. The root gate also stays open while a
        result waits at ``hash_``.
      - ``commit_idle``
+     - pass, both levels
    * - DR-2
      - Synchronous reset behind closed clock gates. With TVALID, ``wake`` and
        busy low at a core reset, gated flops see no edge, so
@@ -39,6 +44,7 @@ is recorded in the run records.
        Port ready and valid outputs are cleared by the synchronized reset
        itself.
      - ``core_reset``, four-state run (``rhe_xcheck_tb``)
+     - pass, both levels; four-state run passes
    * - DR-3
      - The ingress slice's gate, enabled by TVALID alone, closes after the last
        beat of a burst while that beat still sits in the skid register, so the
@@ -47,6 +53,7 @@ is recorded in the run records.
      - The slice gate's enable is TVALID or a beat held in the slice, or
        reset.
      - ``tlast_full``
+     - pass, both levels
    * - DR-4
      - Rows started out of order. With a 4 KB row on partition 0, row 5 starts
        on partition 1 before row 4, and a commit then waits for partition 1 to
@@ -55,6 +62,7 @@ is recorded in the run records.
      - Rows start strictly in ingress order. A commit stops at the oldest
        unstarted row and waits only for older rows' hashes.
      - ``commit_long``
+     - pass, both levels
    * - DR-5
      - A reset of one domain alone corrupts the settings: a fabric reset in a
        reload changes seed and table while the core reads them, and a core
@@ -64,6 +72,7 @@ is recorded in the run records.
        finishes a taken commit and keeps the active-copy bit. After a core
        reset dispatch waits for a new commit.
      - ``fabric_reset``, ``commit_reset``
+     - pass, both levels
    * - DR-6
      - The two catalog SRAMs (8.36 x 42 um) do not fit the south strip, whose
        lower 5 um is the reserve, and the west strip is full.
@@ -71,6 +80,7 @@ is recorded in the run records.
      - Catalog SRAMs stacked upright in a 22 um east strip, pins facing the
        commit logic. Die re-derived at about 319 x 158 um.
      - top floorplan run and the CI floorplan check
+     - pass: the top is placed with both SRAMs in the east strip
    * - DR-7
      - Freeing buffer space only behind the oldest row holds two whole rows,
        so 4 KB rows of long fields run at about 48 bytes a cycle.
@@ -78,6 +88,7 @@ is recorded in the run records.
      - Beats come from a free list and are freed as soon as their words are
        sent, with a next-beat address per beat.
      - ``workload`` (``long_field_bytes_per_cycle``)
+     - pass, both levels (64.0 bytes a cycle)
    * - DR-8
      - Descriptors read by schema index while the row holds the fixed columns
        first. For (INT32, VARCHAR, INT64) the aligner reads the INT64's low
@@ -86,6 +97,7 @@ is recorded in the run records.
      - Descriptors in row-layout order, each with its 6-bit schema index for
        the null bit and the combine.
      - ``mixed`` (model cases with variable columns between fixed ones)
+     - pass, both levels
    * - DR-9
      - A header cycle of its own makes rows of four 8-byte columns take 5
        cycles, so the block takes 0.8 rows a cycle.
@@ -93,6 +105,7 @@ is recorded in the run records.
      - The header is captured from the next word while the previous row's last
        column is taken, and the pointer starts at byte 10.
      - ``workload`` (``short_rows_per_cycle``)
+     - pass, both levels (1.000 rows a cycle)
    * - DR-10
      - At three lanes a fixed 16-byte step gives the rate of two lanes, and the
        fixed bar cannot be met at two or three lanes.
@@ -101,6 +114,7 @@ is recorded in the run records.
        mapping is specified for each lane count, and the bar is 98% of
        16 x ``HASH_LANES``.
      - model test at 2, 3 and 4 lanes, ``workload``
+     - pass
    * - DR-11
      - The 800 ps logic budget left out OCV and the SRAMs' typical-only derate.
        A stage sized to 800 ps arrives at 965 ps against 896 ps.
@@ -109,6 +123,9 @@ is recorded in the run records.
        prefetch queue takes the SRAM address out of the aligner's loop.
      - placed timing at SS at each level, worst paths by class in the run
        records
+     - partition pass (setup +4.8 ps at SS, sign-off); top miss: -16.7 ps
+       at global route, -237.9 ps at SS on the first routed pass, whose
+       route did not converge (``runs/top_route.rst``)
    * - DR-12
      - The strip revision with tracks started from its new lower edge moves M4
        tracks by 6 nm and M6 by 10 nm, so every kept pin falls off its track.
@@ -116,6 +133,7 @@ is recorded in the run records.
      - The revision keeps the first outline's track origin. The reserve is
        whole rows (18 at 158 um).
      - strip revision run and pin comparison (not built yet)
+     - miss: the strip revision is not built
    * - DR-13
      - A beat that is not its row's last is freed once its words are sent,
        before its successor's address is known. With the buffer nearly full
@@ -128,6 +146,7 @@ is recorded in the run records.
        deadlock.
      - ``tlast_full`` (buffer nearly full, a row cut by DMA pauses),
        ``mixed``, ``limits``
+     - pass, both levels
    * - DR-14
      - A fabric reset clears a commit request while the core is still draining
        for it. The host commits again, and the core's late acknowledge of the
@@ -138,6 +157,7 @@ is recorded in the run records.
        COMMIT write completes then. The acknowledge stays high until the
        reload is done, and COMMIT gets ERROR while it is high.
      - ``fabric_reset``, ``commit_long``
+     - pass, both levels
    * - DR-15
      - A core reset during a commit with a swap bit. The active copy returns to
        0 while the fabric request is still up, so the retried commit swaps to
@@ -145,6 +165,7 @@ is recorded in the run records.
      - serious
      - COMMIT carries the number of the copy to use instead of a swap bit.
      - ``commit_reset``
+     - pass, both levels
    * - DR-16
      - A fabric reset clears the seed and table registers while the request is
        already in the synchronizer, so the core commits seed 0 and table 0. A
@@ -155,6 +176,7 @@ is recorded in the run records.
        acknowledge are both low.
      - ``fabric_reset`` (the reset swept over six fabric cycles after the
        COMMIT address phase, at two clock alignments)
+     - pass, both levels
    * - DR-17
      - The top's IR-drop analysis has a load only for its own cells and SRAMs,
        so the drop of the four partitions' current through the top grid is
@@ -162,7 +184,11 @@ is recorded in the run records.
      - serious
      - Each partition instance loads the top grid at its own measured
        full-load power, SRAMs included, for both outlines.
-     - top IR analysis (not built yet)
+     - top IR analysis (sign-off ``ir``)
+     - first outline: 1.57% at the top with each partition instance loaded
+       at its own run's 42.38 mW (``runs/top_signoff_first.rst``), 2.49%
+       with the partition's own 0.92%, against 3%; the strip revision's
+       outline is not built
    * - DR-18
      - A core reset in the middle of a row. The plan did not say whether the
        block drops the rest of the row or the DMA engine abandons it, and the
@@ -171,3 +197,4 @@ is recorded in the run records.
      - The DMA engine abandons the cut row, and its first beat after the reset
        starts a new row. Stated in the interface document.
      - ``core_reset``
+     - pass, both levels

@@ -19,4 +19,9 @@ partition, first route   7bc36d0  global route  -113  -1,900  >= 0  0         0 
 partition, second route  7bc36d0  sign-off      +1.0  0       +7.2  0         0    6,245     partition_signoff_first
 top, first tree          096538e  global route  -142  -1,653  -56   0         --   --        top_cts_first
 partition, ECO           7bc36d0  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
+partition, rebuilt       5893274  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
+top, route adj. 0.05     096538e  global route  --    --      --    46        --   --        top_route
+top, route adj. 0.0      096538e  global route  -344  -7,865  -183  0         --   --        top_route
+top, resistance-aware    096538e  global route  -16.7 -16.7   +5.0  0         --   --        top_route
+top, first routed pass   c17965b  sign-off      -238  -8,506  -35   0         26k  4,134     top_signoff_first
 =======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================

@@ -18,3 +18,23 @@ rhe_partition,setup_slack_ns,0.004841
 rhe_partition,synth_cells,42620
 rhe_partition,timed_endpoints,19268
 rhe_partition,wire_length_um,182260
+rhe_top,bench_busy_end_ns,5252
+rhe_top,bench_busy_start_ns,2180
+rhe_top,bench_cycles,9983
+rhe_top,bench_idle_end_ns,9919
+rhe_top,bench_idle_start_ns,7819
+rhe_top,bench_long_field_bytes_per_cycle,64
+rhe_top,bench_short_rows_per_cycle,1
+rhe_top,cell_area_um2,4133.97
+rhe_top,core_area_um2,73328.3
+rhe_top,die_area_um2,74576.8
+rhe_top,excepted_endpoints,808
+rhe_top,exceptions,24
+rhe_top,hold_slack_ns,-0.068765
+rhe_top,max_delays_ns,1
+rhe_top,period_ns,1
+rhe_top,power_mw,251.401
+rhe_top,setup_slack_ns,-0.237922
+rhe_top,synth_cells,19117
+rhe_top,timed_endpoints,22508
+rhe_top,wire_length_um,373741
