@@ -20,7 +20,7 @@ Global route: overflow
 ==========================  ========  =======================================
 layer adjustment            overflow  where
 ==========================  ========  =======================================
-0.10 (top_cts_second)      148       south strip under the frame array
+0.10 (top_cts_second)       148       south strip under the frame array
 0.05                        46        M6 27, M4 17, M2 1, M5 1: one track in
                                       single gcells at the frame array's west
                                       and east ends (x = 46 and 91 um,
