@@ -22,6 +22,6 @@ partition, ECO           7bc36d0  sign-off      +4.8  0       +8.7  0         0 
 partition, rebuilt       5893274  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
 top, route adj. 0.05     096538e  global route  --    --      --    46        --   --        top_route
 top, route adj. 0.0      096538e  global route  -344  -7,865  -183  0         --   --        top_route
-top, resistance-aware    096538e  global route  -16.7 -16.7   +5.0  0         --   --        top_route
+top, resistance-aware    096538e  global route  -17   -17     +5.0  0         --   --        top_route
 top, first routed pass   c17965b  sign-off      -238  -8,506  -35   0         26k  4,134     top_signoff_first
 =======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
