@@ -85,8 +85,9 @@ flat timing                     fail: setup -237.9 ps SS; hold -35.1 ps FF
 four-state reset check          pass
 idle power                      did not run to a figure: sta 3.1 stopped
                                 on a failed assertion (std::vector index)
-                                right after read_vcd on the routed
-                                netlists with their SPEF (miss)
+                                in delete_clock -all after read_vcd, on
+                                the routed netlists with their SPEF, in
+                                both windows (miss)
 ==============================  ==========================================
 
 Excerpt::

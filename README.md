@@ -51,7 +51,7 @@ of the top come from its first routed pass at commit `c17965b`
 | channels between partitions | at most 10 um | 9.984 and 9.960 um | `make own-checks`, `c17965b` |
 | outline | about 2:1, long side east-west | 387.9 x 192.2 um die (2.02:1), 74,577 um2 | top sign-off, `c17965b` |
 | utilization | 50% at the start | partition 54.1% routed; top's own cells 24.0% of the free core | `make own-checks`, `c17965b` |
-| idle standard-cell power | at most 15% of full load | not measured on the final databases: sta stops on a failed assertion after reading the VCD (miss); 0.9% on placed netlists earlier (estimate) | `make idle-power`, `c17965b` |
+| idle standard-cell power | at most 15% of full load | not measured on the final databases: sta stops on a failed assertion in `delete_clock` after reading the VCD (miss); 0.9% on placed netlists earlier (estimate) | `make idle-power`, `c17965b` |
 | power | none set | partition 42.4 mW, top 251.4 mW with its partitions | sign-off power |
 | size | about 109,000 placed cells | 208,855 (4 x 45,754 + 25,839) | `make own-checks`, `c17965b` |
 | RTL coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | sign-off coverage |
