@@ -76,7 +76,8 @@ of absent hashes are 0. Results leave in ingress order; how they are packed
 into beats depends on timing and is not specified. An errored row gives hash 0
 with its TUSER bit set. The port follows AXI4-Stream: once TVALID is high it
 stays high, with TDATA, TKEEP and TUSER unchanged, until TREADY. TVALID is low
-while the core domain is in reset.
+while the core domain is in reset. While TVALID is low, TKEEP and TUSER are 0,
+and TDATA holds its value whenever no row is in the engine.
 
 AHB-Lite slave (clk_fabric)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -443,6 +443,40 @@ module rhe_tb;
     else result_tready <= int'(ready_random % 100) >= ready_low_percent;
   end
 
+  // RESULT PORT AT REST
+  // TKEEP and TUSER are 0 whenever TVALID is low. Dispatch waits from a core
+  // reset until the next COMMIT, and otherwise a row is in the engine only
+  // while its result is expected; with no row in the engine TDATA must hold.
+  bit dispatch_held = 1'b1;
+  logic [3:0] reset_history = '0;
+  bit previous_at_rest = 1'b0;
+  logic [255:0] rest_tdata;
+
+  always @(posedge clk_core) begin
+    bit settled;
+    bit at_rest;
+    if (!rst_core_n) dispatch_held = 1'b1;
+
+    // The synchronized reset releases two cycles after rst_core_n rises and
+    // the merge takes it at the next edge, so the port is judged from the
+    // fourth cycle on.
+    reset_history = {reset_history[2:0], rst_core_n};
+    settled = checks_armed && reset_history == 4'b1111;
+
+    // Invalid beat
+    if (settled && result_tvalid === 1'b0 && (result_tkeep !== '0 || result_tuser !== '0))
+      fail($sformatf("result TKEEP %08h TUSER %b while TVALID is low", result_tkeep,
+                     result_tuser));
+
+    // Empty engine
+    at_rest = settled && result_tvalid === 1'b0 && (dispatch_held || expect_queue.size() == 0);
+    if (at_rest && previous_at_rest && result_tdata !== rest_tdata)
+      fail($sformatf("result TDATA changed from %h to %h with no row in the engine", rest_tdata,
+                     result_tdata));
+    previous_at_rest = at_rest;
+    rest_tdata = result_tdata;
+  end
+
   task automatic expect_switch_reset();
     @(negedge clk_core);
     switched = 1'b0;
@@ -694,6 +728,7 @@ module rhe_tb;
   endtask
 
   task automatic commit_copy(input int copy);
+    dispatch_held = 1'b0;
     write_word(AddrCommit, 32'(copy), 1'b0, CommitWaitLimit, "COMMIT");
     commit_done_time = $realtime;
   endtask
