@@ -18,6 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan_en high selects SI at every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds both resets released while it shifts, so the synchronizers' asynchronous clears have no removal or recovery check.
+set_case_analysis 1 [get_ports {rst_core_n ahb_hresetn}]
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -148,8 +148,7 @@ foreach net [$block getNets] {
 }
 puts "[expr {[llength $rules] / 2}] nets route without their non-default rule"
 global_route -end_incremental
-detailed_route -output_drc $eco/6_eco_drc.rpt -output_maze $eco/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $eco/6_eco_drc.rpt -output_maze $eco/maze.log -verbose 1
 if {![design_is_routed]} { error "ECO left unrouted nets" }
 foreach {net rule} $rules { $net setNonDefaultRule $rule }
 

@@ -80,6 +80,7 @@ export EAST_STRIP         = 22.0
 export SOUTH_STRIP        = 14.0
 export PARTITION_CHANNEL  = 10.0
 export STRIP_RESERVE_ROWS = 18
+export SOUTH_STRIP_DENSITY = 70
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -124,13 +125,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # placement read -43 ps before repair, in trial global routes from the
 # tree's database.
 export ENABLE_RESISTANCE_AWARE = 1
-# The detailed router does not converge on this floorplan: 51,251 markers
-# after the first pass and 32,400 after the fourth, 27,000 of them in the
-# south strip under the frame array (x 20 to 100 um, y 0 to 20 um). This
-# first pass stops the router after its fourth pass (passes 0 to 3) so that
-# the top reaches GDS and sign-off with its routing misses known; the cure is
-# more room for the frame array (the strip revision), not more passes.
-export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The typical view serves the hand-off's timing model only.

@@ -2,7 +2,9 @@
 # The ungated registers hang on a branch behind a chain of delay buffers,
 # which the tree builder sized to the slowest gated subtree; their clocks
 # came out about 60 ps after the mean of the gated registers. The branch
-# root moves two stages up the chain and the two skipped buffers go.
+# root moves two stages up the chain and the two skipped buffers go. The
+# core reset synchronizer stays on this branch, because its second stage
+# also drives ingress_tready and result_tvalid.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set branch_root [get_cells clkbuf_regs_0_clk_core]
@@ -26,21 +28,65 @@ foreach driver $skipped {
 }
 puts "Register branch: [get_full_name $branch_root] now on [get_full_name $chain_net]"
 
-# RESET SYNCHRONIZER
-# The core reset's second stage forces every clock gate open and clears
-# ingress_tready and result_tvalid, so it is checked against the gates'
-# early clocks, about 250 ps before the registers' mean. Its clock pin moves
-# to the register branch's root, which launches it that much earlier. Its
-# own loads are synchronous resets with more than 200 ps of path each, and
-# the first stage, which feeds it, then has more hold margin, not less.
-set reset_flop [get_cells u_core_reset_sync/reset_second_q*]
-set reset_clock [get_pins -of_objects $reset_flop -filter "name==CLK"]
-set branch_net [get_nets -of_objects [get_pins -of_objects $branch_root -filter "direction==output"]]
-set reset_iterm [sta::sta_to_db_pin $reset_clock]
-$reset_iterm disconnect
-$reset_iterm connect [$block findNet [get_full_name $branch_net]]
+# SMALL GATED BRANCHES
+# The tree builder puts a root and two leaf BUFx24 behind every clock gate,
+# even behind the frame array's 128 entry gates with eight registers each.
+# Those 384 buffers added some 170 um2 inside the frame array after
+# placement, and their skew made nearly every scan link between entries a
+# hold miss. A gate with at most 16 registers drives them directly.
+set small_branch_limit 16
+set freed_branches 0
+set freed_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  set pending [list $gate_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $gate} {
+        continue
+      }
+      if {[regexp {^(clkbuf|clkload)} [$inst getName]]} {
+        lappend buffers $inst
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $sinks] > $small_branch_limit} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  foreach inst $buffers {
+    set output [$inst findITerm Y]
+    set output_net [expr {$output ne "NULL" ? [$output getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL" && $output_net ne $gate_net} {
+      odb::dbNet_destroy $output_net
+    }
+    incr freed_buffers
+  }
+  incr freed_branches
+}
 estimate_parasitics -placement
-puts "Reset synchronizer: [get_full_name $reset_clock] on [get_full_name $branch_net], arrival [get_property $reset_clock arrival_max_rise] ps"
+puts "Small gated branches: $freed_branches gates drive their registers directly, $freed_buffers tree cells removed"
 
 # INGRESS INPUT HOLD
 # Each ingress data input is referred to the mean register, whose clock path

@@ -135,3 +135,13 @@ foreach inst [concat $ingress $catalog] {
   $band setMaxDensity 40
   $band setSoft
 }
+
+# SOUTH STRIP DENSITY
+# The strip under the partitions is some 13 um tall and takes the frame
+# array. Hold buffers on its scan links and its clock gates' loads add about
+# a third to its cells after placement, and at the plain target density its
+# densest bins reached 95 to 100% and the router did not converge there. A
+# partial blockage lowers the placement density in the strip.
+set strip [odb::dbBlockage_create $block $block_lx [$core yMin] $block_ux $block_ly]
+$strip setMaxDensity $::env(SOUTH_STRIP_DENSITY)
+$strip setSoft
