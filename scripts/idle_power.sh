@@ -26,9 +26,7 @@ for level in rhe_partition rhe_top; do
   echo "VIEW $level: $stage netlist, $parasitics parasitics from $source"
   stages+=("$stage")
 done
-post_cts=1
 if [ "${stages[*]}" != "6_final 6_final" ]; then
-  post_cts=0
   echo "NOTE a level is placed only, without a clock tree: the figures below are an estimate. The slew of"
   echo "NOTE each unbuffered clock net caps the toggle rate that the power engine takes, and no tree"
   echo "NOTE ahead of the clock gates burns power in the idle window"
@@ -92,19 +90,26 @@ wait
 for window in busy idle; do
   grep -q "^POWER WINDOW " "$out/$window.log" || fail "$window dump run, see $out/$window.log"
   ! grep -q "BENCH FAIL" "$out/$window.log" || fail "$window dump run, see $out/$window.log"
+
+  # A full disk cuts a dump short without failing its run, so the dump must
+  # start and end on the window's bounds, in the bench's 1 ps steps.
+  [ -s "$out/$window.vcd" ] || fail "no $window dump, see $out/$window.log"
+  window_ps=$(awk '$1 == "POWER" && $2 == "WINDOW" { printf "#%.0f #%.0f", $3 * 1000, $4 * 1000 }' "$out/$window.log")
+  dumped_ps="$(grep -m1 "^#" "$out/$window.vcd" || true) $(tail -n1 "$out/$window.vcd")"
+  [ "$dumped_ps" = "$window_ps" ] || fail "$window dump spans $dumped_ps, not $window_ps, see $out/$window.vcd"
 done
 echo "DUMPS ${SECONDS} s: $(du -h "$out/busy.vcd" | cut -f1) busy, $(du -h "$out/idle.vcd" | cut -f1) idle"
 
 # POWER
 SECONDS=0
 for window in busy idle; do
-  VIEWS_DIR=$out/views WINDOW=$window POST_CTS=$post_cts TOP_SDC=constraints/rhe_top_func.sdc \
+  VIEWS_DIR=$out/views WINDOW=$window TOP_SDC=constraints/rhe_top_func.sdc \
     VCD=$out/$window.vcd VCD_SCOPE=rhe_power_tb/tb/dut \
     sta -no_init -no_splash -exit scripts/idle_power.tcl > "$out/power_$window.log" 2>&1 &
 done
 wait
 for window in busy idle; do
-  grep "^COVERAGE\|^ROOT GATE\|^STDCELL" "$out/power_$window.log" || true
+  grep "^COVERAGE\|^ROOT GATE\|^CLOCK TREE\|^STDCELL" "$out/power_$window.log" || true
   grep -q "^STDCELL $window " "$out/power_$window.log" || fail "power of the $window window, see $out/power_$window.log"
 done
 echo "POWER ${SECONDS} s"
