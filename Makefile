@@ -224,14 +224,14 @@ handoff: rhe_partition-abstract rhe_top-views
 	@ls -l $(HANDOFF_DIR)/*
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition's ECO included, then the
+# Every level from its sources to GDS, both ECO rounds included, then the
 # sign-off command on each level and the project's own checks on the final
 # databases. Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) rhe_partition-abstract rhe_top-final
+	$(MAKE) NUM_CORES=$(SIGNOFF_CORES) rhe_partition-abstract rhe_top-eco
 	@failed=; \
 	signoff run signoff/rhe_partition.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_partition"; \
 	signoff run signoff/rhe_top.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_top"; \

@@ -360,9 +360,9 @@ Clock gating
   partition's busy state, a result held at ``hash_`` and reset. Gates in the
   top serve the ingress slice (TVALID or a beat held in the slice), the
   dispatcher, the commit logic and the merge, with finer gates on wide
-  pipeline registers. The test enable of every gate is ``scan_en``. A gate
-  with at most 16 registers behind it, such as each of the frame array's 128
-  entry gates, drives them directly, with no tree cells after the gate.
+  pipeline registers. The test enable of every gate is ``scan_en``. Behind a
+  gate with at most 16 registers, such as each of the frame array's 128 entry
+  gates, the tree's buffers are BUFx6f in place of the tree builder's BUFx24.
 
 Scan
   Full scan with ASAP7 SDFH flops, swapped after synthesis by the project's
@@ -402,8 +402,8 @@ areas, as recorded in the trial-synthesis and placement run records.
 * South strip, 14 um: the AHB-Lite slave, the crossings, reset and test
   logic and the frame array, with the strip reserve below. A partial
   placement blockage holds the strip under the partitions to 70% of the
-  placement density, because hold buffers on the frame array's scan links add
-  about a fifth to its cells after placement.
+  placement density, because the clock tree and the hold buffers on the frame
+  array's scan links add about a third to its cells after placement.
 * Die: 35 + 330.5 + 22 = 388 um by 14 + 174.2 + 4 = 192 um (387.94 x
   192.24 um after the snap), 2.02:1.
 * Strip reserve: the south 3% of the die height, 0.03 x 192.24 = 5.77 um,

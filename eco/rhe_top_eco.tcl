@@ -61,26 +61,63 @@ foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
   puts "[get_full_name $pin]: buffered at $at, setup slack [get_property $pin slack_max]"
 }
 
+# PORT BUFFERS
+# Every input port that switches in some mode drives a buffer. The scan
+# stitch ties scan_in[20] straight to its first register's SI, and nothing
+# after it put a buffer there.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {test_mode scan_en}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set at [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::find_net [$net getName]] -location $at \
+    -buffer_name eco_port_ -net_name eco_port_
+  puts "$name: port buffer at $at"
+}
+
+# SLEW AND CAPACITANCE
+# Routed wires left some 50 pins over the kit's 320 ps at SS, on the link
+# ports' skid registers and the descriptor bus along the channel, where the
+# estimates of the earlier repairs were short; a 5% margin still left 337 ps
+# after the ECO's own route. test_mode is constant in both modes, so repair
+# passes over it, but its unbuffered net from the south edge to the
+# partitions and both reset synchronizers slewed to 434 ps.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 5 -verbose
+set_case_analysis 0 [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -violators
+
 # SETUP
 # Sizing and Vt swaps only, which keep every net and so the extracted wires.
-repair_timing -setup -sequence sizeup,swap -setup_margin 2 -skip_buffering \
+# The margin covers the change after the ECO's own route, 10 ps on the
+# second route (+4.5 ps here, -5.1 ps after it).
+repair_timing -setup -sequence sizeup,swap -setup_margin 10 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -max_passes 20 -verbose
 report_worst_slack -max
 
 # HOLD
 # The endpoints that the tree's repair left (RSZ-0064), and any that routing
-# made: a delay cell in front of the pin, repeated until it holds 6 ps at
-# both corners, while its setup keeps 10 ps. The new nets are short and
-# unextracted until the final extraction.
+# made: a delay cell in front of the pin, repeated until it holds 10 ps at
+# both corners, while its setup keeps 30 ps. The new nets are short and
+# unextracted until the final extraction; the ECO's own route took up to
+# 7 ps of hold on the second route.
 set hold_cell HB1xp67_ASAP7_75t_L
 set holds 0
 set refused {}
 for {set round 0} {$round < 4} {incr round} {
   # Path ends lapse once the netlist changes: keep the pins' names.
-  set pins [lmap end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 2000 \
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 2000 \
     -endpoint_path_count 1] { get_full_name [$end pin] }]
   if {[llength $pins] == 0} break
-  puts "hold round $round: [llength $pins] endpoints under 6 ps"
+  puts "hold round $round: [llength $pins] endpoints under 10 ps"
   foreach pin $pins {
     if {$pin in $refused} continue
     set sta_pin [get_pins -quiet $pin]
@@ -101,8 +138,11 @@ puts "$holds hold buffers; [llength $refused] endpoints refused for setup"
 report_worst_slack -min
 
 # PLACE
-# Only new and resized cells move.
+# Only new and resized cells move. They keep a site free on each side: a
+# hold buffer that butted a frame array register left its SI pin without an
+# access point (DRT-1231).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -110,8 +150,11 @@ foreach inst [$block getInsts] {
       && [lindex [dict get $before $name] 0] eq $master} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moving [$inst getName]
   }
 }
+set_placement_padding -instances [lmap name $moving { sta::find_instance $name }] -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -3,8 +3,8 @@ design = "designs/rhe_top.json"
 
 [files]
 synth = "build/rhe_top/results/asap7/rhe_top/base/1_2_yosys.v"
-odb = "build/rhe_top/results/asap7/rhe_top/base/6_final.odb"
-gds = "build/rhe_top/results/asap7/rhe_top/base/6_final.gds"
+odb = "build/rhe_top/eco/6_final.odb"
+gds = "build/rhe_top/eco/6_final.gds"
 
 # MODES
 [[mode]]

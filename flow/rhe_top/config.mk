@@ -104,7 +104,11 @@ export SCAN_CHAINS           = clk_core {16 17 18 19} clk_fabric {20}
 # gate trees, global routing overflowed by 30,000 in the south strip under
 # partition 0.
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_before.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Sink clusters at most 30 um across and 12 registers: with the builder's
+# own sizes the ungated registers' leaf nets spanned up to 130 um, and 88
+# clock pins slewed to as much as 111 ps at TT after routing, against 60.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_after.tcl
 export CTS_REPAIR_TCL         = $(TOP_DIR)/cts_repair.tcl

@@ -32,61 +32,138 @@ puts "Register branch: [get_full_name $branch_root] now on [get_full_name $chain
 # The tree builder puts a root and two leaf BUFx24 behind every clock gate,
 # even behind the frame array's 128 entry gates with eight registers each.
 # Those 384 buffers added some 170 um2 inside the frame array after
-# placement, and their skew made nearly every scan link between entries a
-# hold miss. A gate with at most 16 registers drives them directly.
+# placement. An entry's registers lie in eight bit columns some 66 um apart,
+# so the gate alone cannot drive them (459 ps of slew at SS in a trial); the
+# tree stays, with BUFx6f behind a gate of at most 16 registers.
 set small_branch_limit 16
-set freed_branches 0
-set freed_buffers 0
+set small_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set small_branches 0
+set resized_buffers 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set gate_net [[$gate findITerm GCLK] getNet]
   set buffers {}
-  set sinks {}
-  set pending [list $gate_net]
+  set sinks 0
+  set pending [list [[$gate findITerm GCLK] getNet]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {$inst eq $gate} {
+      if {$inst eq $gate || [[$iterm getMTerm] getIoType] ne "INPUT"} {
         continue
       }
-      if {[regexp {^(clkbuf|clkload)} [$inst getName]]} {
+      if {[string match clkbuf* [$inst getName]]} {
         lappend buffers $inst
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } else {
-        lappend sinks $iterm
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![string match clkload* [$inst getName]]} {
+        incr sinks
       }
     }
   }
-  if {[llength $buffers] == 0 || [llength $sinks] > $small_branch_limit} {
+  if {[llength $buffers] == 0 || $sinks > $small_branch_limit} {
     continue
   }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $gate_net
-  }
   foreach inst $buffers {
-    set output [$inst findITerm Y]
-    set output_net [expr {$output ne "NULL" ? [$output getNet] : "NULL"}]
-    odb::dbInst_destroy $inst
-    if {$output_net ne "NULL" && $output_net ne $gate_net} {
-      odb::dbNet_destroy $output_net
-    }
-    incr freed_buffers
+    $inst swapMaster $small_buffer
+    incr resized_buffers
   }
-  incr freed_branches
+  incr small_branches
 }
 estimate_parasitics -placement
-puts "Small gated branches: $freed_branches gates drive their registers directly, $freed_buffers tree cells removed"
+puts "Small gated branches: $resized_buffers tree buffers behind $small_branches gates are [$small_buffer getName]"
+
+# LONG LEAF NETS
+# The ungated registers' tree ends in 16 leaf buffers without sink clusters,
+# and together with the builder's long-wire repeaters some leaf nets spanned
+# 100 to 150 um, which slewed to 111 ps at TT after routing, against 60. A
+# clone of a leaf buffer that drives registers only, on the same input,
+# takes the half of the registers beyond the median along the net's longer
+# side, and each buffer moves to the middle of its half, so the stage count
+# stays. Halves that are still long are split again, up to three times. A
+# leaf whose registers lie close together but over 60 um from its buffer, as
+# behind the builder's long-wire repeaters, gets a repeater beside them.
+set long_leaf_limit [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set split_leaves 0
+set near_leaves 0
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|wire)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set center_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set center_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set reach [expr {abs($driver_x - $center_x) + abs($driver_y - $center_y)}]
+    if {$width + $height <= $long_leaf_limit} {
+      if {$round > 0 || $reach <= $long_leaf_limit} {
+        continue
+      }
+
+      # Repeater beside the registers
+      set near [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_near"]
+      set near_net [odb::dbNet_create $block "[$output_net getName]_near"]
+      $near_net setSigType CLOCK
+      foreach sink $sinks {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $near_net
+      }
+      [$near findITerm A] connect $output_net
+      [$near findITerm Y] connect $near_net
+      $near setLocation $center_x $center_y
+      $near setPlacementStatus PLACED
+      incr near_leaves
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$round"]
+    set clone_net [odb::dbNet_create $block "[$output_net getName]_split$round"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $clone_net
+    }
+    foreach buffer [list $inst $clone] part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr split_leaves
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Long leaf nets: $split_leaves leaf buffers cloned, $near_leaves repeaters beside their registers"
 
 # INGRESS INPUT HOLD
 # Each ingress data input is referred to the mean register, whose clock path

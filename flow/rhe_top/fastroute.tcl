@@ -5,3 +5,9 @@
 # full track count is given; the detailed router works within the same
 # tracks.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+
+# SETUP MARGIN
+# The global-route repair works 20 ps ahead. On the second route its
+# +8.8 ps became -22 ps after detailed routing, on the dispatcher's bank
+# phase select (fanout 81 behind a BUFx6f), which the ECO can only size.
+set ::env(SETUP_SLACK_MARGIN) 20
