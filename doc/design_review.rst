@@ -123,9 +123,9 @@ in the same target. Flow results name their run record.
        prefetch queue takes the SRAM address out of the aligner's loop.
      - placed timing at SS at each level, worst paths by class in the run
        records
-     - partition pass (setup +4.8 ps at SS, sign-off); top miss: -16.7 ps
-       at global route, -237.9 ps at SS on the first routed pass, whose
-       route did not converge (``runs/top_route.rst``)
+     - partition pass (setup +4.8 ps at SS, sign-off); top miss: -7.3 ps
+       at SS on two endpoints after the second route and its ECO round at
+       ``4c2d0f9`` (``runs/top_route_second.rst``)
    * - DR-12
      - The strip revision with tracks started from its new lower edge moves M4
        tracks by 6 nm and M6 by 10 nm, so every kept pin falls off its track.

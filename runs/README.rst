@@ -24,4 +24,7 @@ top, route adj. 0.05     096538e  global route  --    --      --    46        --
 top, route adj. 0.0      096538e  global route  -344  -7,865  -183  0         --   --        top_route
 top, resistance-aware    096538e  global route  -17   -17     +5.0  0         --   --        top_route
 top, first routed pass   c17965b  sign-off      -238  -8,506  -35   0         26k  4,134     top_signoff_first
+top, strip at 70%        e5f0f7a  routed        -17   -37     -62   0         0    --        top_route_second
+top, split leaves        4c2d0f9  routed        -30   -75     -15   0         0    --        top_route_second
+top, ECO round           4c2d0f9  sign-off      -7.3  -12     +8.1  0         0    4,177     top_route_second
 =======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================

@@ -10,18 +10,17 @@ clock holds the seed, the table select and a four-table schema catalog. The
 target is ASAP7 at 1.0 GHz at the slow corner, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Top level after its first route: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
+![Top level after its second route and ECO round: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
 The design is **not signed off**. The partition passes its full sign-off run
-(SIGNOFF PASS, after an ECO round on the routed database); it was rebuilt
-from an empty build folder and signed off again at commit `773bd25`. The top
-has been routed to GDS for a first pass, but its detailed route does not
-converge: the south strip under the frame array is too crowded
-(`runs/top_route.rst`), so the router is stopped after four passes with
-32,400 markers. Its full sign-off run ends SIGNOFF OPEN at commit `363dd57`:
-22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and mutants
-are open, each miss in `signoff/pending` by class
-(`runs/top_signoff_first.rst`).
+(SIGNOFF PASS, after an ECO round on the routed database; rebuilt and signed
+off again at commit `773bd25`). The top now routes to 0 markers and passes
+routing, DRC, LVS, electrical, hold and mutants in its full sign-off run at
+commit `4c2d0f9`, after the south strip was held to 70% of the placement
+density and the clock tree was reworked (`runs/top_route_second.rst`). Three
+top-level misses remain, each in `signoff/pending`: setup of -7.3 ps at SS on
+two link-port registers, port-register skew of 62 ps on the core reset
+synchronizer, and clock slew of up to 96 ps at TT on 31 clock pins.
 
 **RTL freeze.** The RTL is frozen at commit `096538e`, the last change to
 `rtl/`. From there it changes only for a reason from a report, a review
@@ -31,32 +30,33 @@ finding or a failing test, named in the commit.
 
 Figures of the partition come from its full sign-off run on the routed and
 ECO'd database, rebuilt at commit `773bd25` (`runs/partition_eco.rst`). Figures
-of the top come from its first routed pass at commit `c17965b`
-(`runs/top_route.rst`, `runs/top_signoff_first.rst`).
+of the top come from its second route and ECO round at commit `4c2d0f9`
+(`runs/top_route_second.rst`), judged by the full sign-off run and the own
+checks on that database.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +4.8 ps, hold +8.7 ps: pass | partition sign-off |
-| core clock, top, both modes | 1.0 GHz, no negative slack | setup -237.9 ps at SS (165 endpoints), +82.5 at TT, +175.2 at FF; hold -35.1 ps at FF; removal -68.8 ps in shift at SS: miss | top sign-off, `c17965b` |
-| flat timing across the hierarchy | no negative slack | setup -237.9 ps SS, hold -35.1 ps FF: miss | `make flat-timing`, `c17965b` |
+| core clock, top, both modes | 1.0 GHz, no negative slack | setup -7.3 ps at SS (2 endpoints), +126.7 at TT, +189.4 at FF; hold +8.1 ps at FF; shift setup +569 ps: miss | top sign-off, `4c2d0f9` |
+| flat timing across the hierarchy | no negative slack | setup -9.8 ps SS (-60.9 ps in all); hold and boundary paths meet: miss | `make flat-timing`, `4c2d0f9` |
 | long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload` |
 | short rows | one row a cycle | 1.000 | bench `test=workload` |
 | static IR drop, partition | at most 1% (3% shared) | 0.92% | partition sign-off |
-| static IR drop, top | at most 2% | 1.57%, each partition loaded at 42.38 mW; default sources | top sign-off, `c17965b` |
+| static IR drop, top | at most 2% | 1.57%, each partition loaded at 42.38 mW; default sources | top sign-off, `4c2d0f9` |
 | DRC and LVS, partition | no error beyond a stock block's | 0 router markers, DRC and LVS pass | partition sign-off |
-| DRC and LVS, top | no error beyond a stock block's | 26,186 router markers, DRC 20 rules and LVS 58 shorts in the south strip: miss | top sign-off, `c17965b` |
-| port-register skew | 5% of the period | partition 17.1 ps SS; top 223.6 ps SS at the reset synchronizer: miss | sign-off clocks, `make own-checks` |
-| slew | Liberty's limit | partition none over; top 333 pins over at SS: miss | sign-off electrical |
-| SLVT share | at most 25% of cells | 0 of 208,855 cells | `make own-checks`, `c17965b` |
-| channels between partitions | at most 10 um | 9.984 and 9.960 um | `make own-checks`, `c17965b` |
-| outline | about 2:1, long side east-west | 387.9 x 192.2 um die (2.02:1), 74,577 um2 | top sign-off, `c17965b` |
-| utilization | 50% at the start | partition 54.1% routed; top's own cells 24.0% of the free core | `make own-checks`, `c17965b` |
-| idle standard-cell power | at most 15% of full load | not measured on the final databases: sta stops on a failed assertion in `delete_clock` after reading the VCD (miss); 0.9% on placed netlists earlier (estimate) | `make idle-power`, `c17965b` |
-| power | none set | partition 42.4 mW, top 251.4 mW with its partitions | sign-off power |
-| size | about 109,000 placed cells | 208,855 (4 x 45,754 + 25,839) | `make own-checks`, `c17965b` |
+| DRC and LVS, top | no error beyond a stock block's | 0 router markers, DRC and LVS pass | top sign-off, `4c2d0f9` |
+| port-register skew | 5% of the period | partition 17.1 ps SS; top 62.2 ps SS at the reset synchronizer (own check 72.4 ps): miss | sign-off clocks, `make own-checks`, `4c2d0f9` |
+| slew | Liberty's limit; clock pins 60 ps at TT | data: none over at either level; clock: top 96.4 ps at TT on 31 pins: miss | sign-off electrical and clocks, `4c2d0f9` |
+| SLVT share | at most 25% of cells | 0 of 211,219 cells | `make own-checks`, `4c2d0f9` |
+| channels between partitions | at most 10 um | 9.984 and 9.960 um | `make own-checks`, `4c2d0f9` |
+| outline | about 2:1, long side east-west | 387.9 x 192.2 um die (2.02:1), 74,577 um2 | top sign-off, `4c2d0f9` |
+| utilization | 50% at the start | partition 54.1% routed; top's own cells 24.3% of the free core | `make own-checks`, `4c2d0f9` |
+| idle standard-cell power | at most 15% of full load | 5.7%: 6.11 mW idle against 106.65 mW busy, gate level with SPEF | `make idle-power`, `4c2d0f9` |
+| power | none set | partition 42.4 mW, top 252.1 mW with its partitions | sign-off power, `4c2d0f9` |
+| size | about 109,000 placed cells | 211,219 (4 x 45,754 + 28,203) | `make own-checks`, `4c2d0f9` |
 | RTL coverage | 90% of lines and branches | 98.5% lines, 97.3% branches | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | partition pass; top 25 of 30 (open) | sign-off mutants |
-| scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks`, `c17965b` |
+| mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 17 of 20: pass | sign-off mutants, `4c2d0f9` |
+| scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks`, `4c2d0f9` |
 
 ## Build and test
 
@@ -91,23 +91,25 @@ output; point it at a cache folder with a link if you like.
 
 ## Open items and deviations
 
-- The top is not signed off. Its detailed route does not converge in the
-  south strip under the frame array (27,000 of 29,302 markers after one pass
-  in x 20 to 100 um, y 0 to 20 um), and `flow/rhe_top/config.mk` stops the
-  router after pass 3 so that the first pass reaches GDS. The routing, DRC,
-  LVS, slew and slack misses that follow stand in `signoff/pending` by class
-  (`runs/top_route.rst`, `runs/top_signoff_first.rst`). The cure is more room
-  for the frame array: the south-strip revision (DR-12), which is not built.
-- The top's reset synchronizer's second stage is clocked from the ungated
-  branch's root, 224 ps before the port registers' mean, to clear the
-  reset's paths into the clock gates; port-register skew fails on it
-  (`signoff/pending`).
-- `eco/rhe_top_eco.tcl` (`make rhe_top-eco`) has run only on placed top
-  databases with estimated wires, not on a routed top; sign-off reads the
-  top's final stage.
-- The top's detailed route and final stage ran at 14 threads, its earlier
-  stages at 8 (`make NUM_CORES=8`). A rebuild at another thread count can
-  differ in detail.
+- The top is not signed off. Its sign-off run at `4c2d0f9` leaves setup of
+  -7.3 ps at SS on two of link port 3's data registers, behind the
+  dispatcher's bank phase select (fanout 81), which the ECO can only size.
+  The next step is a clone of the select's driver before global route.
+- Port-register skew fails on the core reset synchronizer's second stage,
+  62 ps before the mean at SS: it hangs on the ungated registers' branch,
+  whose root taps the delay chain two stages early to bring those
+  registers near the gated ones.
+- Clock slew is 96 ps at TT against 60 on 31 clock pins of the ungated
+  registers' tree, whose leaves the builder leaves without sink clusters;
+  `cts_after.tcl` splits the longest, and the rest remain.
+- The strip revision of the outline (DR-12) is not built.
+- Sign-off reads the top's ECO round (`make rhe_top-eco`,
+  `eco/rhe_top_eco.tcl`), which sizes cells, buffers bare input ports,
+  repairs slew and adds hold cells on the routed database and routes the
+  changed nets again.
+- The top's floorplan, placement and tree ran at 4 threads, its global and
+  detailed route at 12 and its final stage and ECO round at 14 (`make
+  NUM_CORES=...`). A rebuild at another thread count can differ in detail.
 - `HASH_LANES` is 4. Two lanes would have come nearest the plan's estimate of
   24,000 cells a partition (33,750 against 42,623), but would halve the rate
   on long fields; the reasons are in `runs/trial_synthesis.rst`.
@@ -115,7 +117,6 @@ output; point it at a cache folder with a link if you like.
   partition and 25,839 in the top, so the die grew to 388 x 192 um.
 - The partitions' grid has M5 straps and an M4 ring, not M4 straps, which
   would cut the followpins' via stacks to M5.
-- The top's mutant score (25 of 30, bar 26) is listed in `signoff/pending`.
 - The top's IR analysis takes signoff's default sources (the top straps'
   pins), not bump positions, which shows less drop than bumps would; the
   requirements name no bump plan.
