@@ -52,6 +52,32 @@ global_route -start_incremental
 # global route, where repair could neither size nor buffer it. The input
 # budget refers to the slice registers' clock, some 140 ps after the gates'.
 # A BUFx6f at the driver takes the wire; it is placed next to the driver.
+#
+# The tree's repair also left a BUFx2 between ingress_tvalid's port buffer
+# and the first gate's AND3x4, which costs 21 ps and isolates nothing: the
+# port buffer is a BUFx12f with two loads. Any buffer on an enable's worst
+# path, other than a port buffer, is removed first. The list is checked
+# because remove_buffers without one strips every buffer in the design.
+set enable_buffers {}
+foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
+  foreach path_end [find_timing_paths -to $pin -path_delay max] {
+    foreach point [get_property $path_end points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $point_pin]
+      if {![string match BUF* [get_property $inst ref_name]]} continue
+      set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
+      if {[llength [get_ports -quiet -of_objects $input_net]] > 0} continue
+      lappend enable_buffers [get_full_name $inst]
+    }
+  }
+}
+set enable_buffers [lsort -unique $enable_buffers]
+puts "Slice gate enables: [llength $enable_buffers] buffers removed ($enable_buffers)"
+if {[llength $enable_buffers] > 0} {
+  remove_buffers [get_cells $enable_buffers]
+}
+
 foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
   set slack [get_property $pin slack_max]
   puts "[get_full_name $pin]: setup slack $slack"

@@ -36,4 +36,5 @@ top, SDC after SPEF      47a234e  global route  -5.8  -9.4    +5.0  0         --
 top, SDC after SPEF      47a234e  sign-off      -2.8  -2.8    +6.9  0         0    3,974     top_closure
 strip revision, first    47a234e  global route  -37   -53     --    0         --   --        strip_first
 strip revision, first    47a234e  route, iter 7 --    --      --    --        4,999 --        strip_first
+top, enable buffer out   this     sign-off      +12   0       +7.3  0         0    3,974     top_closure
 =======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================

@@ -25,16 +25,16 @@ rhe_top,bench_idle_end_ns,9919
 rhe_top,bench_idle_start_ns,7819
 rhe_top,bench_long_field_bytes_per_cycle,64
 rhe_top,bench_short_rows_per_cycle,1
-rhe_top,cell_area_um2,3973.78
+rhe_top,cell_area_um2,3973.56
 rhe_top,core_area_um2,73328.3
 rhe_top,die_area_um2,74576.8
 rhe_top,excepted_endpoints,808
 rhe_top,exceptions,25
-rhe_top,hold_slack_ns,0.00685
+rhe_top,hold_slack_ns,0.007301
 rhe_top,max_delays_ns,1
 rhe_top,period_ns,1
 rhe_top,power_mw,252.081
-rhe_top,setup_slack_ns,-0.00281
+rhe_top,setup_slack_ns,0.012192
 rhe_top,synth_cells,19636
 rhe_top,timed_endpoints,22498
-rhe_top,wire_length_um,346415
+rhe_top,wire_length_um,346399

@@ -213,3 +213,62 @@ old wires. The next step is to return the gates beside their drivers in
 ``cts_after.tcl``, ahead of the tree's repair, so that hold repair sees the
 wire where it is.
 
+
+Fifth round: the first slice gate's enable
+------------------------------------------
+
+At ``47a234e`` sign-off left one endpoint, ``ingress_tvalid`` to the first
+slice load gate's ENA, at -2.8 ps at SS::
+
+    ingress_tvalid (in)                          1.2448
+    input1153/Y (BUFx12f)                        1.2668
+    u_ingress/u_slice/rebuffer4956/Y (BUFx2)     1.2880
+    u_ingress/u_slice/_3672_/Y (AND3x4)          1.3156
+    u_ingress/u_slice/_3715_/Y (AO21x2)          1.3412
+    u_ingress/u_slice/eco_enable_8206/Y (BUFx6f) 1.3659
+    ...g_slot[0].u_load_gate/u_icg/ENA           1.3779   required 1.3751
+
+The input is referred to the slice registers' clock (0.685 ns), and the gate's
+own clock arrives 228 ps earlier (0.457 ns), so the enable has about 140 ps.
+The BUFx2 was left by the tree's repair. It isolates nothing, since the port
+buffer is a BUFx12f with two loads, and it costs 21 ps.
+
+Two fixes were tried:
+
+* Gates moved back beside their enables' drivers in ``cts_after.tcl``,
+  ahead of the tree's repair (not adopted). The gate's clock input and its
+  output then both ran the 57 um to the tree that the builder had placed for
+  the old position. The slice registers' clocks spread, the port-register
+  balance needed 17 delay stages instead of 10, and after the tree's repair
+  setup read -55.8 ps on ``ingress_tkeep[31]`` into a slice register, behind
+  four hold buffers. The run was stopped before routing.
+* The ECO round removes every buffer other than a port buffer on the
+  enables' worst paths before it buffers an enable (adopted). It found one,
+  ``rebuffer4956``. The first gate then read +14.3 ps by the round's
+  estimate and needed no BUFx6f, and the second gate kept its BUFx6f. The
+  round's route ended with 0 markers, and its own extraction read +12.2 ps
+  of setup and +7.3 ps of hold.
+
+==============================  ======  ======  ======  ========  ==============
+run                             setup   TNS     hold    markers   open
+==============================  ======  ======  ======  ========  ==============
+fourth rebuild, ECO ``47a234e`` -2.8    -2.8    +6.9    0         slack, levels
+fifth round, ECO                +12.2   0       +7.3    0         levels
+==============================  ======  ======  ======  ========  ==============
+
+Sign-off of the fifth round ends SIGNOFF OPEN with 28 checks passed. Only
+levels stays open, on the partition's IR row. Setup is +12.2 ps at SS
+(``slot_valid[0]`` to a free-list register), +122.1 ps at TT and +180.0 ps at
+FF, and the slice gates' enables are no longer among the SS worst. Hold is
++17.6 ps at SS, +13.1 ps at TT and +7.3 ps at FF. Shift passes (setup
++545.5 ps at SS). Port-register skew is 41.2 ps at SS, 25.6 ps at TT and
+21.3 ps at FF against 50, clock slew 48.8 ps at TT, data slew 290 ps. IR
+reads 1.85% on VDD and 1.52% on VSS. DRC, LVS, routing and equivalence pass.
+Hold cells stay at 1,720 (1,209 from the flow, 511 from the round).
+
+Flat timing passes: setup +12.2 ps at SS, hold +17.6 ps at SS and +0.4 ps at
+FF, and the boundary paths' worst hold is +3.4 ps at FF (a partition's
+``hash_data`` into the merge). The own checks pass on the same database.
+The own port-skew check reads 39.4 ps at SS, SLVT is 0 of 209,023 cells,
+and the channels, utilization, scan shift and the partition's IR stand-in
+are as before.
