@@ -521,7 +521,9 @@ Kept, moved and redone
    * - clock tree, repair, hold and port buffers
      - removed and built again by the flow
    * - the top's own standard cells
-     - unplaced, then placed, clock tree, route and ECO again
+     - kept at their frozen places, the south strip's pressed into its
+       remaining rows and spread along the edge, then placed again from
+       there, clock tree, route and ECO again
    * - taps and power grid
      - removed and made again on the new outline by the top's own tap and
        grid scripts
@@ -565,8 +567,23 @@ total         15,640  13,348    3,135 +      26.7%  31.3%
 * The frame array and the AHB-Lite side stay in the strip at 70% placement
   density (``SOUTH_STRIP_DENSITY``), by the first outline's soft partial
   blockage cut to the new core. We set no region or fence: tree and hold
-  buffers join no group, and a fence would only force the spread that the
-  density gives anyway.
+  buffers join no group, and a region over the strip does not fit, because
+  the global placer counts the partial blockage as blocked area (GPL-0301 at
+  102% in a trial).
+* The revision's placement starts from the frozen top's cell places, not
+  from the middle of the core. Started from the middle, the timing-driven
+  placer pulled 1,269 frame array cells out of the strip into the channel
+  crossing (x 150 to 210 um, y 95 to 108 um), and detailed route did not
+  converge there (``runs/strip_first.rst``).
+* Every cell of the strip is pressed into its remaining rows, in the same
+  order from the edge (y scaled by 6.98 / 12.92 = 0.540). Pressed alone, the
+  frame array filled 75 to 83% of its rows and the tree's buffers could not
+  be legalized among it (DPL-0036). The strip's cells are therefore also
+  spread along the edge, in their order, by a map that evens out the cell
+  area per um of strip and caps the densest part at 40% of the rows
+  (``STRIP_PRESS_DENSITY``), the array's fill in the first outline. The
+  array then takes x 40 to 300 um at 33 to 39% after placement.
+* Global placement then runs in its incremental mode from those places.
 * The AHB-Lite slave itself sits in the east strip beside the catalog SRAMs
   (x 353 to 374 um). On its side of the south strip lie the buffers of the
   AHB-Lite, clock, reset and scan pins and the fabric reset synchronizer

@@ -103,20 +103,68 @@ if { $left > 0 } {
 puts "Clock tree and buffers: $loads dummy loads and [expr { $before - [llength [$block getInsts]] }] buffers removed"
 
 # TOP CELLS
-# Partitions and SRAMs stay FIRM where they are. The top's own cells are
-# placed again, and its taps are made again for the new rows.
-set unplaced 0
+# Partitions and SRAMs stay FIRM where they are. The top's own cells start
+# from their frozen places, and global placement refines them from there.
+# Placed afresh from the middle of the core, the frame array left the strip
+# for the channel crossing, where detailed route did not converge.
+set strip_top 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMin] <= [$frozen_core yMin] && [$box xMax] - [$box xMin] > [$frozen_core dx] / 2 } {
+    set strip_top [$box yMax]
+  }
+}
+if { $strip_top <= $core_ly } {
+  utl::error FLW 933 "no south strip blockage reaches above the new core edge"
+}
+set strip_cells {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     $inst setPlacementStatus FIRM
   } elseif { [string match TAPCELL* [[$inst getMaster] getName]] } {
     odb::dbInst_destroy $inst
   } else {
-    $inst setPlacementStatus NONE
-    incr unplaced
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    if { $y < $strip_top } {
+      lappend strip_cells [list $x $inst]
+    }
   }
 }
-puts "Top cells: $unplaced unplaced"
+
+# The strip's cells are pressed into what is left of it, in the same order
+# from the edge. Pressed alone, the frame array reached 83% of the rows and
+# the tree's buffers could not be legalized among it (DPL-0036). So its
+# cells are also spread along the edge, in their order, until the densest
+# part is at most STRIP_PRESS_DENSITY of the rows, as the array had in the
+# first outline. The weight of plain distance in the map below sets that.
+set scale_y [expr { double($strip_top - $core_ly) / ($strip_top - [$frozen_core yMin]) }]
+set strip_height [expr { ($strip_top - $core_ly) / double([$block getDbUnitsPerMicron]) }]
+set core_lx [$frozen_core xMin]
+set core_width [expr { [$frozen_core xMax] - $core_lx }]
+set strip_cells [lsort -integer -index 0 $strip_cells]
+set total_area 0.0
+foreach cell $strip_cells {
+  set master [[lindex $cell 1] getMaster]
+  set total_area [expr { $total_area + [$master getWidth] * double([$master getHeight]) }]
+}
+set unit [$block getDbUnitsPerMicron]
+set area_per_length [expr { $total_area / $unit / $unit / ($core_width / double($unit)) }]
+set weight [expr { max(0.0, $::env(STRIP_PRESS_DENSITY) * $strip_height - $area_per_length) * $unit }]
+set span [expr { $total_area + $weight * $core_width }]
+set area_before 0.0
+foreach cell $strip_cells {
+  lassign $cell x inst
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set new_x [expr { $core_lx + round($core_width * ($area_before + $weight * ($x - $core_lx)) / $span) }]
+  set new_x [expr { min($new_x, [$frozen_core xMax] - [$master getWidth]) }]
+  set new_y [expr { $core_ly + round(($y - [$frozen_core yMin]) * $scale_y) }]
+  $inst setLocation $new_x $new_y
+  set area_before [expr { $area_before + [$master getWidth] * double([$master getHeight]) }]
+}
+puts [format "Top cells: %d in the strip below y %s, pressed by %.3f in y and spread along the edge (%.2f um2 a um)" \
+  [llength $strip_cells] [microns $strip_top] $scale_y $area_per_length]
 
 # BLOCKAGES
 # Cut to the new core, so the south strip's density holds in what is left

@@ -7,6 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rhe_top/config.mk
 export STRIP_TAKEN_SHARE = 0.03
 export STRIP_SHARE       = 0
 
+# The top's own cells keep their frozen places, and those of the south strip
+# are pressed into what is left of it and spread along the edge to at most
+# this share of its rows, the frame array's density in the first outline.
+export STRIP_PRESS_DENSITY = 0.40
+
 # PLACEMENT
 # Placement starts from the revision's floorplan, which eco/rhe_top_strip.tcl
 # writes from the frozen top. Given a floorplan DEF, the place stage neither
@@ -14,6 +19,12 @@ export STRIP_SHARE       = 0
 # its scan chains, so they are not stitched again.
 export FLOORPLAN_DEF         = $(RESULTS_DIR)/2_floorplan.def
 export POST_GLOBAL_PLACE_TCL =
+
+# Global placement refines the floorplan's cell places. Started from the
+# middle of the core, it pulled 1,269 frame array cells out of the strip into
+# the channel crossing at x 150 to 210 um, where detailed route did not
+# converge.
+export GLOBAL_PLACEMENT_ARGS = -incremental
 
 # CLOCK TREE
 # The frozen chains stay in their order.
