@@ -117,7 +117,7 @@ Clocks
 the block assumes a phase between them. The constraints set no source latency
 at either clock port, so the chip's tree up to the port is the chip's own.
 Insertion delay is the mean clock arrival at the top's port registers, from
-the port, as measured by the top's full sign-off run at commit ``47a234e``.
+the port, as measured by the top's full sign-off run at commit ``244b364``.
 
 ============  =========  ==========  ===========  =======  =======  =======
 clock         func       shift       uncertainty  SS       TT       FF
@@ -127,7 +127,7 @@ clk_core      1.0 ns     10 ns       30/8 ps      641 ps   487 ps   401 ps
 clk_fabric    2.5 ns     10 ns       75/8 ps      124 ps   93 ps    76 ps
 ============  =========  ==========  ===========  =======  =======  =======
 
-Every port register lies within 40.2 ps of that mean at SS, against the
+Every port register lies within 41.2 ps of that mean at SS, against the
 50 ps bar. The timing models
 count their arcs from the clock pin, so they include the insertion delay.
 Because the port budgets count from the mean arrival inside the block, the
@@ -273,7 +273,7 @@ typical-only, so every figure here is an estimate.
 =========  =====  ===============  ===============  =======================
 level      share  VDD              VSS              run
 =========  =====  ===============  ===============  =======================
-top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off, ``47a234e``
+top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off, ``244b364``
 partition  1%     1.37% (9.6 mV)   1.42% (9.9 mV)   partition database of
                                                     ``773bd25``
 partition  1%     0.667% (4.7 mV)  0.591% (4.1 mV)  own check, each SRAM

@@ -582,7 +582,8 @@ total         15,640  13,348    3,135 +      26.7%  31.3%
   spread along the edge, in their order, by a map that evens out the cell
   area per um of strip and caps the densest part at 40% of the rows
   (``STRIP_PRESS_DENSITY``), the array's fill in the first outline. The
-  array then takes x 40 to 300 um at 33 to 39% after placement.
+  array then takes x 40 to 300 um, at 36 to 39% of the rows after
+  placement and 40 to 52% after the tree and global route's repair.
 * Global placement then runs in its incremental mode from those places.
 * The AHB-Lite slave itself sits in the east strip beside the catalog SRAMs
   (x 353 to 374 um). On its side of the south strip lie the buffers of the

@@ -7,34 +7,36 @@ unless the stage is past the clock tree. Overflow is the global-route
 estimate. Area is standard-cell area without macros, except on synthesis
 lines, which include the three SRAMs (556 um2).
 
-=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
-run                      commit   stage         WNS   TNS     hold  overflow  DRC  area um2  record
-=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
-partition, lanes 2       7bc36d0  synthesis     --    --      --    --        --   4,806     trial_synthesis
-partition, lanes 3       7bc36d0  synthesis     --    --      --    --        --   5,311     trial_synthesis
-partition, lanes 4       7bc36d0  placement     +86   0       -10   0         --   5,656     partition_place
-top, first               7bc36d0  placement     -110  -2,771  -14   8         --   3,318     top_place
-top, lookup registered   096538e  placement     -15   -15     -14   0         --   3,238     top_place
-partition, first route   7bc36d0  global route  -113  -1,900  >= 0  0         0    --        partition_route_first
-partition, second route  7bc36d0  sign-off      +1.0  0       +7.2  0         0    6,245     partition_signoff_first
-top, first tree          096538e  global route  -142  -1,653  -56   0         --   --        top_cts_first
-partition, ECO           7bc36d0  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
-partition, rebuilt       5893274  sign-off      +4.8  0       +8.7  0         0    6,245     partition_eco
-top, route adj. 0.05     096538e  global route  --    --      --    46        --   --        top_route
-top, route adj. 0.0      096538e  global route  -344  -7,865  -183  0         --   --        top_route
-top, resistance-aware    096538e  global route  -17   -17     +5.0  0         --   --        top_route
-top, first routed pass   c17965b  sign-off      -238  -8,506  -35   0         26k  4,134     top_signoff_first
-top, strip at 70%        e5f0f7a  routed        -17   -37     -62   0         0    --        top_route_second
-top, split leaves        4c2d0f9  routed        -30   -75     -15   0         0    --        top_route_second
-top, ECO round           4c2d0f9  sign-off      -7.3  -12     +8.1  0         0    4,177     top_route_second
-top, land_word, tree     b777252  global route  -13   --      +5.0  0         --   --        top_closure
-top, land_word, tree     b777252  sign-off      -10   -15     +9.0  0         1    4,184     top_closure
-top, gates by enables    276465f  global route  -4.9  -7.7    +5.0  0         --   --        top_closure
-top, ECO full reroute    e6e100f  sign-off      -31   -87     +8.2  0         0    4,056     top_closure
-top, ECO margins         a474fc3  sign-off      -21   -62     +7.1  0         0    4,056     top_closure
-top, SDC after SPEF      47a234e  global route  -5.8  -9.4    +5.0  0         --   --        top_closure
-top, SDC after SPEF      47a234e  sign-off      -2.8  -2.8    +6.9  0         0    3,974     top_closure
-strip revision, first    47a234e  global route  -37   -53     --    0         --   --        strip_first
-strip revision, first    47a234e  route, iter 7 --    --      --    --        4,999 --        strip_first
-top, enable buffer out   this     sign-off      +12   0       +7.3  0         0    3,974     top_closure
-=======================  =======  ============  ====  ======  ====  ========  ===  ========  =======================
+=======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
+run                      commit   stage         WNS   TNS     hold  overflow  DRC    area um2  record
+=======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
+partition, lanes 2       7bc36d0  synthesis     --    --      --    --        --     4,806     trial_synthesis
+partition, lanes 3       7bc36d0  synthesis     --    --      --    --        --     5,311     trial_synthesis
+partition, lanes 4       7bc36d0  placement     +86   0       -10   0         --     5,656     partition_place
+top, first               7bc36d0  placement     -110  -2,771  -14   8         --     3,318     top_place
+top, lookup registered   096538e  placement     -15   -15     -14   0         --     3,238     top_place
+partition, first route   7bc36d0  global route  -113  -1,900  >= 0  0         0      --        partition_route_first
+partition, second route  7bc36d0  sign-off      +1.0  0       +7.2  0         0      6,245     partition_signoff_first
+top, first tree          096538e  global route  -142  -1,653  -56   0         --     --        top_cts_first
+partition, ECO           7bc36d0  sign-off      +4.8  0       +8.7  0         0      6,245     partition_eco
+partition, rebuilt       5893274  sign-off      +4.8  0       +8.7  0         0      6,245     partition_eco
+top, route adj. 0.05     096538e  global route  --    --      --    46        --     --        top_route
+top, route adj. 0.0      096538e  global route  -344  -7,865  -183  0         --     --        top_route
+top, resistance-aware    096538e  global route  -17   -17     +5.0  0         --     --        top_route
+top, first routed pass   c17965b  sign-off      -238  -8,506  -35   0         26k    4,134     top_signoff_first
+top, strip at 70%        e5f0f7a  routed        -17   -37     -62   0         0      --        top_route_second
+top, split leaves        4c2d0f9  routed        -30   -75     -15   0         0      --        top_route_second
+top, ECO round           4c2d0f9  sign-off      -7.3  -12     +8.1  0         0      4,177     top_route_second
+top, land_word, tree     b777252  global route  -13   --      +5.0  0         --     --        top_closure
+top, land_word, tree     b777252  sign-off      -10   -15     +9.0  0         1      4,184     top_closure
+top, gates by enables    276465f  global route  -4.9  -7.7    +5.0  0         --     --        top_closure
+top, ECO full reroute    e6e100f  sign-off      -31   -87     +8.2  0         0      4,056     top_closure
+top, ECO margins         a474fc3  sign-off      -21   -62     +7.1  0         0      4,056     top_closure
+top, SDC after SPEF      47a234e  global route  -5.8  -9.4    +5.0  0         --     --        top_closure
+top, SDC after SPEF      47a234e  sign-off      -2.8  -2.8    +6.9  0         0      3,974     top_closure
+strip revision, first    47a234e  global route  -37   -53     --    0         --     --        strip_first
+strip revision, first    47a234e  DRT iter 7    --    --      --    --        4,999  --        strip_first
+top, enable buffer out   244b364  sign-off      +12   0       +7.3  0         0      3,974     top_closure
+strip revision, second   71cd1e0  global route  -37   -53     --    0         --     --        strip_second
+strip revision, second   71cd1e0  DRT iter 11   --    --      --    --        1,311  --        strip_second
+=======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

@@ -73,18 +73,18 @@ Runs
 Figures in ps at SS from each sign-off run unless marked; hold is the
 worst over both modes and corners. Cells count the top's own.
 
-==============================  ======  ======  ======  ========  =======================
-run                             setup   TNS     hold    markers   open in sign-off
-==============================  ======  ======  ======  ========  =======================
-``4c2d0f9``, ECO round          -7.3    -12.1   +8.1    0         slack, port skew, slew
-first rebuild ``b777252``, GR   -13.1   --      +5.0    --        --
-first rebuild, routed           +1.3    0       -33.8   1         --
-first rebuild, ECO round        -10.1   -15.3   +9.0    1         slack, routing
-third rebuild ``276465f``, GR   -4.9    -7.7    +5.0    --        --
-third rebuild, routed           -16.0   -18.9   -39.7   0         --
-third rebuild, ECO ``e6e100f``  -30.6   -87.3   +8.2    0         slack, port skew, slew
-third rebuild, ECO ``a474fc3``  -21.2   -61.9   +7.1    0         slack, port skew, slew
-==============================  ======  ======  ======  ========  =======================
+================================  ======  ======  ======  ========  =======================
+run                               setup   TNS     hold    markers   open in sign-off
+================================  ======  ======  ======  ========  =======================
+``4c2d0f9``, ECO round            -7.3    -12.1   +8.1    0         slack, port skew, slew
+first rebuild ``b777252``, GR     -13.1   --      +5.0    --        --
+first rebuild, routed             +1.3    0       -33.8   1         --
+first rebuild, ECO round          -10.1   -15.3   +9.0    1         slack, routing
+third rebuild ``276465f``, GR     -4.9    -7.7    +5.0    --        --
+third rebuild, routed             -16.0   -18.9   -39.7   0         --
+third rebuild, ECO ``e6e100f``    -30.6   -87.3   +8.2    0         slack, port skew, slew
+third rebuild, ECO ``a474fc3``    -21.2   -61.9   +7.1    0         slack, port skew, slew
+================================  ======  ======  ======  ========  =======================
 
 The second rebuild (the first with the scan reorder) was stopped after its
 tree, once the third carried the same change with the others. GR is the
@@ -170,14 +170,14 @@ The top was rebuilt from its tree at the pinned thread counts. Its global
 route read -5.8 ps (TNS -9.4 ps), all on the slice gates' enables, and the
 flow's route ended with 0 markers.
 
-==============================  ======  ======  ======  ========  =========================
-run                             setup   TNS     hold    markers   open in sign-off
-==============================  ======  ======  ======  ========  =========================
-third rebuild, ECO ``a474fc3``  -21.2   -61.9   +7.1    0         slack, port skew, slew
-fourth rebuild, GR              -5.8    -9.4    --      --        --
-fourth rebuild, routed          -15.5   -33.7   -33.8   0         --
-fourth rebuild, ECO ``47a234e`` -2.8    -2.8    +6.9    0         slack (one endpoint)
-==============================  ======  ======  ======  ========  =========================
+================================  ======  ======  ======  ========  =========================
+run                               setup   TNS     hold    markers   open in sign-off
+================================  ======  ======  ======  ========  =========================
+third rebuild, ECO ``a474fc3``    -21.2   -61.9   +7.1    0         slack, port skew, slew
+fourth rebuild, GR                -5.8    -9.4    --      --        --
+fourth rebuild, routed            -15.5   -33.7   -33.8   0         --
+fourth rebuild, ECO ``47a234e``   -2.8    -2.8    +6.9    0         slack (one endpoint)
+================================  ======  ======  ======  ========  =========================
 
 Sign-off of the fourth rebuild ends SIGNOFF OPEN with 27 checks passed.
 Port-register skew (40.2 ps at SS) and slew pass, and their rows are gone.
@@ -249,12 +249,12 @@ Two fixes were tried:
   round's route ended with 0 markers, and its own extraction read +12.2 ps
   of setup and +7.3 ps of hold.
 
-==============================  ======  ======  ======  ========  ==============
-run                             setup   TNS     hold    markers   open
-==============================  ======  ======  ======  ========  ==============
-fourth rebuild, ECO ``47a234e`` -2.8    -2.8    +6.9    0         slack, levels
-fifth round, ECO                +12.2   0       +7.3    0         levels
-==============================  ======  ======  ======  ========  ==============
+================================  ======  ======  ======  ========  ==============
+run                               setup   TNS     hold    markers   open
+================================  ======  ======  ======  ========  ==============
+fourth rebuild, ECO ``47a234e``   -2.8    -2.8    +6.9    0         slack, levels
+fifth round, ECO                  +12.2   0       +7.3    0         levels
+================================  ======  ======  ======  ========  ==============
 
 Sign-off of the fifth round ends SIGNOFF OPEN with 28 checks passed. Only
 levels stays open, on the partition's IR row. Setup is +12.2 ps at SS

@@ -16,15 +16,14 @@ The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
 grid (1.42% against 1%). That item is a `tool:` row: the command loads each
 SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
-stands in for it with each SRAM at 2 mW and reads 0.667%. The top was rebuilt
-from its clock tree at `47a234e`, where the tree hook and the ECO round
-first load parasitics and then the SDC, as sign-off does. Its sign-off run
-leaves one endpoint open, the first ingress slice gate's enable at -2.8 ps
-at SS. Every other check of the top passes, and its levels check stays open
-on the partition's row. The south-strip revision ran from that layout through global route, but its
-detailed route was stopped at 4,999 markers: the placer moved the frame
-array out of the narrowed south strip into the channel crossing
-(`runs/strip_first.rst`). It is not signed off, and release 1.0 is not
+stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
+run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
++7.3 ps at FF), and its levels check stays open only on the partition's row.
+The south-strip revision now starts its placement from the frozen top's
+cell places, which keeps the frame array in the narrowed strip, but its
+detailed route converges slowly (1,311 markers at the twelfth iteration, all
+in the strip) and had not ended when these records were written
+(`runs/strip_second.rst`). It is not signed off, and release 1.0 is not
 tagged.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
@@ -32,8 +31,9 @@ partition's database are frozen at commit `a474fc3`. The top's netlist is
 synthesized from the RTL of `b777252` (the link ports' landing select, for
 the setup miss of the sign-off run at `4c2d0f9`), and the partition's
 database is the ECO'd one rebuilt at `773bd25`. Neither has changed since.
-The top's layout was rebuilt from its tree at `47a234e` on that netlist, and
-the strip revision starts from that layout. The RTL changed last at
+The top's layout was rebuilt from its tree at `47a234e` on that netlist, its
+ECO round changed at `244b364`, and the strip revision starts from that
+layout. The RTL changed last at
 `b777252`.
 
 ## Targets and results
@@ -41,34 +41,35 @@ the strip revision starts from that layout. The RTL changed last at
 Figures of the partition come from its full sign-off run on this RTL, on the
 ECO'd database rebuilt at commit `773bd25` (`runs/partition_eco.rst`).
 Figures of the top come from its fourth rebuild (from the clock tree on,
-flow scripts and ECO round of `47a234e`), judged by the full sign-off run and
-the own checks on that database (`runs/top_closure.rst`). The SRAM models are typical-only,
+flow scripts of `47a234e`) with the ECO round of `244b364`, judged by the
+full sign-off run and the own checks on that database
+(`runs/top_closure.rst`). The SRAM models are typical-only,
 so every figure that rests on an SRAM arc is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +4.8 ps, hold +8.7 ps: pass | partition sign-off |
-| core clock, top, both modes | 1.0 GHz, no negative slack | setup -2.8 ps at SS (1 endpoint, the first slice gate's enable); TT, FF and shift pass; hold +6.9 ps: miss | top sign-off, `47a234e` |
-| flat timing across the hierarchy | no negative slack | setup -1.4 ps at SS on the same enable; hold +2.9 ps at FF: miss | `make flat-timing`, `47a234e` |
+| core clock, top, both modes | 1.0 GHz, no negative slack | setup +12.2 ps at SS, +122.1 ps at TT, +180.0 ps at FF; shift +545.5 ps; hold +17.6 ps at SS, +7.3 ps at FF: pass | top sign-off, `244b364` |
+| flat timing across the hierarchy | no negative slack | setup +12.2 ps at SS; hold +17.6 ps at SS, +0.4 ps at FF: pass | `make flat-timing`, `244b364` |
 | long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload` |
 | short rows | one row a cycle | 1.000 | bench `test=workload` |
 | static IR drop, partition | at most 1% (3% shared) | 0.667% VDD, 0.591% VSS with each SRAM at 2 mW (own check); sign-off reads 1.42% with SRAMs at Liberty + 2 mW: open (`tool:`) | `make own-checks`, partition sign-off |
-| static IR drop, top | at most 2% | 1.85% VDD, 1.52% VSS, fed at an assumed M8 chip grid at 20 um | top sign-off, `47a234e` |
+| static IR drop, top | at most 2% | 1.85% VDD, 1.52% VSS, fed at an assumed M8 chip grid at 20 um | top sign-off, `244b364` |
 | DRC and LVS, partition | no error beyond a stock block's | 0 router markers, DRC and LVS pass | partition sign-off |
-| DRC and LVS, top | no error beyond a stock block's | 0 router markers, DRC and LVS pass | top sign-off, `47a234e` |
-| port-register skew | 5% of the period | partition 17.1 ps; top 37.9 ps at SS and 30.1 ps at FF (own check), sign-off clocks pass | sign-off clocks, `make own-checks` |
+| DRC and LVS, top | no error beyond a stock block's | 0 router markers, DRC and LVS pass | top sign-off, `244b364` |
+| port-register skew | 5% of the period | partition 17.1 ps; top 41.2 ps at SS and 21.3 ps at FF (sign-off), 39.4 ps and 29.5 ps (own check) | sign-off clocks, `make own-checks` |
 | slew | Liberty's limit; clock pins 60 ps at TT | pass at both levels | sign-off electrical and clocks |
-| SLVT share | at most 25% of cells | 0 of 209,025 cells | `make own-checks` |
+| SLVT share | at most 25% of cells | 0 of 209,023 cells | `make own-checks`, `244b364` |
 | channels between partitions | at most 10 um | 9.984 and 9.960 um | `make own-checks` |
 | outline | about 2:1, long side east-west; die at most 75,000 um2 | 387.9 x 192.2 um (2.02:1), 74,577 um2 | top sign-off |
 | utilization | 50% at the start | partition 54.1% routed; top's own cells 23.1% of the free core | `make own-checks` |
-| idle standard-cell power | at most 15% of full load | 5.8%: 6.20 mW idle against 106.59 mW busy, gate level with SPEF | `make idle-power`, `47a234e` |
+| idle standard-cell power | at most 15% of full load | 5.8%: 6.20 mW idle against 106.59 mW busy, gate level with SPEF | `make idle-power`, `244b364` |
 | power | none set | partition 42.4 mW, top 252.1 mW with its partitions | sign-off power |
-| hold cells in the top | (no target) | 1,720 (1,209 from the flow, 511 from the ECO round), from 3,288 at `a474fc3` and 5,165 before the scan reorder | `runs/top_closure.rst` |
+| hold cells in the top | (no target) | 1,720 (1,209 from the flow, 511 from the ECO round), from 3,288 at `a474fc3` and 5,165 before the scan reorder (`244b364`) | `runs/top_closure.rst` |
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | placed, global route with no overflow; detailed route stopped at 4,999 markers (frame array in the channel crossing): not signed off | `make rhe_top_strip-eco`, `47a234e` |
+| strip revision | signed off with the same limits | placed from the frozen places, global route with no overflow and -36.6 ps on the slice gates; detailed route at 1,311 markers after 12 iterations: not signed off | `make rhe_top_strip-eco`, `71cd1e0` |
 
 ## Build and test
 
@@ -103,14 +104,10 @@ output; point it at a cache folder with a link if you like.
 
 ## Open items and deviations
 
-- The top is not signed off. Its fourth rebuild leaves one endpoint at
-  -2.8 ps at SS, the enable of the first ingress slice gate, in
-  `signoff/pending`. The tree builder moves each slice gate to the middle of
-  its 577 registers, 57 um from the OAI21 that drives its enable, and that
-  cell has no larger size. A trial ECO round that moves the gates back beside
-  their drivers is recorded in `runs/top_closure.rst`; it is not part of the
-  flow.
-- Flat timing misses setup by 1.4 ps on the same enable.
+- The top's first slice gate's enable closed in the ECO round of `244b364`,
+  which removes a buffer that the tree's repair had left on its path. A move
+  of the slice gates in the tree hook was tried first and not adopted
+  (`runs/top_closure.rst`).
 - The partition's static drop against the chip grid reads 1.42% against its
   1% share in the sign-off command, which adds `power.macro_mw` to each
   SRAM's Liberty power, so the locked 2 mW loads the staging SRAMs at
@@ -123,14 +120,16 @@ output; point it at a cache folder with a link if you like.
 - The chip grid is an assumption (M8 at 20 um for each net, stated in the
   integration notes), as the requirements give no bump plan.
 - The strip revision (`rhe_top_strip`) has its flow, configuration, pin check
-  and design review. Its first run from the rebuilt top placed the frame
-  array in the channel crossing between the partitions instead of the
-  narrowed south strip, and detailed routing did not converge
-  (22,932 markers at the first iteration, 4,999 at the eighth, all in that
-  crossing). Two placement trials (a region, and a lower strip density) did
-  not bring the array back; the record lists the next steps.
+  and design review. Its first run placed the frame array in the channel
+  crossing (`runs/strip_first.rst`). The second run keeps the top's cells at
+  their frozen places, presses the strip's cells into its 23 remaining rows
+  and spreads them along the edge to 40% fill (`runs/strip_second.rst`).
+  Global route has no overflow and -36.6 ps of setup on the two slice gates'
+  enables, whose gated trees are deeper than in the first outline. Detailed
+  route falls slowly (21,683 markers at the first iteration, 1,311 at the
+  twelfth) on the frame array's own nets, which now run in half the rows.
   Its ECO round, sign-off, own checks, pin comparison, equivalence and
-  hand-off views have not run, and release 1.0 is not tagged.
+  hand-off views have not run on it, and release 1.0 is not tagged.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
