@@ -45,6 +45,9 @@ stage read -5.8 ps. In the revision the slice gates' clocks arrive 268 ps
 before the input reference at global route, against 238 ps in the top,
 because the gated trees below the slice gates are some 38 ps deeper.
 
+The revision at global route (``images/rhe_top_strip_grt.png``) shows the
+frame array along the whole narrowed strip under partitions 0 and 1.
+
 Detailed route
 --------------
 
@@ -61,6 +64,8 @@ iteration   second run  first run   top, same
 7           2,901       4,999       47
 9           2,042       --          --
 10          1,600       --          --
+11          1,311       --          --
+12          931         --          --
 ==========  ==========  ==========  ===========
 
 The markers of iteration 5 lie in the south strip between x 100 and
@@ -74,3 +79,21 @@ The array keeps its logic in 23 rows instead of 45, so its local wiring
 runs on half the horizontal tracks. A trial with the strip spread to 30%
 (the array out to x 340 um) started detailed route at 22,691 markers, no
 fewer, and was stopped.
+
+Not run and next
+----------------
+
+The route was left running when these records were written, so the
+revision's final stage, ECO round, sign-off, pin comparison, own checks,
+equivalence and hand-off views have not run on it. The ECO round routes
+every net again, which on this strip will cost about as much as the flow's
+route.
+
+* Give the frame array more rows than the strip's 23: its read logic could
+  sit in the foot of the vertical channel, as the first outline's trial at
+  ``4c2d0f9`` put it there on its own, with a guide that keeps the entries
+  in the strip.
+* The slice gates' enables miss by 36.6 ps at global route, against 5.8 ps
+  in the top. Their clock pins arrive 268 ps before the input reference
+  (238 ps in the top). The ECO round's buffer on the OAI21 recovered about
+  40 ps in the top.

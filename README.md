@@ -10,7 +10,9 @@ clock holds the seed, the table select and a four-table schema catalog. The
 target is ASAP7 at 1.0 GHz at the slow corner, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Top level after its fourth rebuild and ECO round: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
+![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
+
+![South-strip revision at global route: the frame array along the narrowed south strip](runs/images/rhe_top_strip_grt.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
