@@ -38,5 +38,5 @@ strip revision, first    47a234e  global route  -37   -53     --    0         --
 strip revision, first    47a234e  DRT iter 7    --    --      --    --        4,999  --        strip_first
 top, enable buffer out   244b364  sign-off      +12   0       +7.3  0         0      3,974     top_closure
 strip revision, second   71cd1e0  global route  -37   -53     --    0         --     --        strip_second
-strip revision, second   71cd1e0  DRT iter 11   --    --      --    --        1,311  --        strip_second
+strip revision, second   71cd1e0  DRT iter 15   --    --      --    --        436    --        strip_second
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

@@ -66,6 +66,9 @@ iteration   second run  first run   top, same
 10          1,600       --          --
 11          1,311       --          --
 12          931         --          --
+13          770         --          --
+14          532         --          --
+15          436         --          --
 ==========  ==========  ==========  ===========
 
 The markers of iteration 5 lie in the south strip between x 100 and
@@ -74,6 +77,9 @@ on the frame array's own nets (its read and write logic, the entries'
 enables and their clock branches)::
 
     (140, 0) 867   (160, 0) 474   (140, 10) 445   (120, 0) 374   (120, 10) 321
+
+At iteration 10, 981 of the 1,600 markers lie in x 140 to 160 um and
+y 0 to 20 um, the middle of the array under partition 0.
 
 The array keeps its logic in 23 rows instead of 45, so its local wiring
 runs on half the horizontal tracks. A trial with the strip spread to 30%

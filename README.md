@@ -23,7 +23,7 @@ run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
 The south-strip revision now starts its placement from the frozen top's
 cell places, which keeps the frame array in the narrowed strip, but its
-detailed route converges slowly (1,311 markers at the twelfth iteration, all
+detailed route converges slowly (436 markers at the sixteenth iteration, all
 in the strip) and had not ended when these records were written
 (`runs/strip_second.rst`). It is not signed off, and release 1.0 is not
 tagged.
@@ -71,7 +71,7 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | placed from the frozen places, global route with no overflow and -36.6 ps on the slice gates; detailed route at 1,311 markers after 12 iterations: not signed off | `make rhe_top_strip-eco`, `71cd1e0` |
+| strip revision | signed off with the same limits | placed from the frozen places, global route with no overflow and -36.6 ps on the slice gates; detailed route at 436 markers after 16 iterations, still running: not signed off | `make rhe_top_strip-eco`, `71cd1e0` |
 
 ## Build and test
 
@@ -128,8 +128,8 @@ output; point it at a cache folder with a link if you like.
   and spreads them along the edge to 40% fill (`runs/strip_second.rst`).
   Global route has no overflow and -36.6 ps of setup on the two slice gates'
   enables, whose gated trees are deeper than in the first outline. Detailed
-  route falls slowly (21,683 markers at the first iteration, 1,311 at the
-  twelfth) on the frame array's own nets, which now run in half the rows.
+  route falls slowly (21,683 markers at the first iteration, 436 at the
+  sixteenth) on the frame array's own nets, which now run in half the rows.
   Its ECO round, sign-off, own checks, pin comparison, equivalence and
   hand-off views have not run on it, and release 1.0 is not tagged.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
@@ -154,3 +154,9 @@ output; point it at a cache folder with a link if you like.
   revision, the own checks and the revision's own checks, and rebuilds every
   level first; the SDCs source the installed `/opt/signoff/sdc.tcl`, and the
   hand-off SDCs (`make handoff`) are written out so that they do not.
+- The hand-off views of the partition and of the first outline
+  (`make handoff-rhe_partition handoff-rhe_top`, from the databases of
+  `773bd25` and `244b364`) are built: GDS, LEF, Liberty and SPEF at SS, TT
+  and FF, the netlist and an SDC for each mode. Each SDC, read back with
+  only the views, gives the writing session's worst slack at every corner.
+  The strip revision's views are not built.
