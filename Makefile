@@ -459,9 +459,10 @@ power-sources:
 # The top's south-strip outline, made from the frozen top's ECO'd routed
 # database: eco/rhe_top_strip.tcl writes its floorplan, the stages from
 # placement on run on it in a work folder of its own with the top's settings,
-# and the top's ECO round ends it. Its config includes the top's, so each key
-# covers the top's section of the stage and the revision's whole config.
-STRIP_CONFIG  := $(CURDIR)/flow/rhe_top_strip/config.mk
+# and the top's ECO round ends it. Its config includes the top's and
+# overrides some of its sections, so each key covers the stage's section of
+# both configs and the hooks they name.
+STRIP_CONFIGS := --config flow/rhe_top/config.mk --config flow/rhe_top_strip/config.mk
 STRIP_SCRIPT  := $(CURDIR)/eco/rhe_top_strip.tcl
 STRIP_START   ?= $(TOP_ECO_DIR)/6_final.odb
 STRIP_ECO_DIR := $(BUILD_DIR)/rhe_top_strip/eco
@@ -470,9 +471,9 @@ STRIP_STAGES  := place cts route final
 .PHONY: rhe_top_strip-floorplan
 rhe_top_strip-floorplan: rhe_top-eco
 	@mkdir -p $(call keys,rhe_top_strip)
-	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk --sections FLOORPLAN \
+	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections FLOORPLAN \
 	    --previous $(call keys,rhe_top)/eco --extra '$(DONT_USE_CELLS)' \
-	    --files $(STRIP_CONFIG) $(STRIP_SCRIPT)) || exit 1; \
+	    --files $(STRIP_SCRIPT)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_top_strip)/floorplan 2>/dev/null)" ]; then \
 	  echo "rhe_top_strip floorplan: up to date ($$key)"; \
 	else \
@@ -486,9 +487,8 @@ rhe_top_strip-floorplan: rhe_top-eco
 define strip_stage_rule
 .PHONY: rhe_top_strip-$(1)
 rhe_top_strip-$(1): rhe_top_strip-$($(1)_previous)
-	@key=$$$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk --sections '$($(1)_sections)' \
-	    --previous $(call keys,rhe_top_strip)/$($(1)_previous) --extra '$(DONT_USE_CELLS)' \
-	    --files $(STRIP_CONFIG)) || exit 1; \
+	@key=$$$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections '$($(1)_sections)' \
+	    --previous $(call keys,rhe_top_strip)/$($(1)_previous) --extra '$(DONT_USE_CELLS)') || exit 1; \
 	if [ "$$$$key" = "$$$$(cat $(call keys,rhe_top_strip)/$(1) 2>/dev/null)" ]; then \
 	  echo "rhe_top_strip $(1): up to date ($$$$key)"; \
 	else \
@@ -503,9 +503,9 @@ $(foreach stage,$(STRIP_STAGES),$(eval $(call strip_stage_rule,$(stage))))
 .PHONY: rhe_top_strip-eco
 rhe_top_strip-eco: rhe_top_strip-final
 	@mkdir -p $(STRIP_ECO_DIR)/logs
-	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk --sections FINISH \
+	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections FINISH \
 	    --previous $(call keys,rhe_top_strip)/final --extra '$(DONT_USE_CELLS)' \
-	    --files $(STRIP_CONFIG) $(TOP_ECO_SCRIPT)) || exit 1; \
+	    --files $(TOP_ECO_SCRIPT)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_top_strip)/eco 2>/dev/null)" ]; then \
 	  echo "rhe_top_strip eco: up to date ($$key)"; \
 	else \
