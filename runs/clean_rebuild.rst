@@ -1,0 +1,65 @@
+Clean rebuild of both levels
+============================
+
+Both levels were built again from the checkout of ``ecbcfcc`` (the flow
+files of both levels unchanged since) into an empty build folder, with the
+thread counts that the Makefile fixes. The steps were the targets that
+``make signoff`` runs for the two levels, started one at a time so that the
+strip revision could start as soon as the top's ECO round ended:
+
+* ``make rhe_partition-eco``, then ``make rhe_top-eco``
+* ``signoff run signoff/rhe_partition.toml --record`` and the same for
+  ``signoff/rhe_top.toml``
+* ``make own-checks``, ``make idle-power``, ``make flat-timing`` and
+  ``scripts/xcheck.sh``
+
+The last part of ``make signoff``, the strip revision's own sign-off, did not
+run (``strip_third.rst``).
+
+Every figure came back exactly as recorded from the earlier builds, so the
+README's table stands for this rebuild too. ``--record`` wrote
+``runs/signoff.csv`` again for both levels and left it unchanged.
+
+Wall time
+---------
+
+================================  ============  =======
+step                              threads       minutes
+================================  ============  =======
+partition, synthesis to GDS       10            61
+partition, ECO round              10            12
+partition, three timing views     10            5
+top, synthesis to the tree        4             10
+top, global route                 8             13
+top, detailed route to GDS        8             45
+top, ECO round                    8             38
+partition sign-off                8             11
+top sign-off                      6             23
+================================  ============  =======
+
+Figures
+-------
+
+====================================  ====================  ====================
+figure                                earlier build         clean rebuild
+====================================  ====================  ====================
+partition, route markers at iter. 0   12,110                12,110
+partition sign-off, setup / hold      +4.8 / +8.7 ps        +4.8 / +8.7 ps
+partition power                       42.38 mW              42.38 mW
+partition IR (sign-off, ``tool:``)    1.37% / 1.42%         1.37% / 1.42%
+top, global route setup (TNS)         -5.8 ps (-9.4 ps)     -5.8 ps (-9.4 ps)
+top, route markers at iter. 3, 4, 5   383, 218, 48          383, 218, 48
+top sign-off, setup SS / hold FF      +12.2 / +7.3 ps       +12.2 / +7.3 ps
+top power                             252.08 mW             252.08 mW
+flat timing, worst boundary hold FF   +3.4 ps               +3.4 ps
+own port skew, top SS / FF            39.4 / 29.5 ps        39.4 / 29.5 ps
+partition IR stand-in, VDD / VSS      0.667% / 0.591%       0.667% / 0.591%
+idle ratio                            5.8%                  5.8%
+SLVT                                  0 of 209,023          0 of 209,023
+====================================  ====================  ====================
+
+The partition's sign-off ends SIGNOFF OPEN on its IR row alone, which stays
+a ``tool:`` row (signoff 1.6d, tried again in this run). The top's ends
+SIGNOFF OPEN with 28 checks passed and only levels open, on that row.
+The scan shift passed on every chain of both levels, and the four-state
+check passed.
