@@ -607,6 +607,14 @@ um in the strip at 90% or more after the tree, and setup at global route. If
 the strip's bins overfill, the first remedy is a lower strip density, at the
 price of a longer spread.
 
+Spread to 40% along the edge, the array runs about twice as far in x as in
+the first outline, in half the rows, so its horizontal wiring needs about
+four times the share of the strip's M2 and M4 tracks. With the full track
+count given to the global router, detailed route stalled there. The
+revision's global route therefore holds back half of the M2 and M4 tracks
+inside the south strip (``STRIP_ROUTING_ADJUSTMENT``), so that the longer
+horizontal runs go to M6, which is free over the partitions.
+
 Flow
 ~~~~
 
@@ -624,7 +632,9 @@ floorplan  the frozen top's ECO'd routed  the strip script: outline,       4
                                           taps, grid
 place      the revision's floorplan       global and detailed placement    4
 cts        placement                      the top's tree hooks             4
-route      tree                           the top's route settings         8
+route      tree                           the top's route settings, half   8
+                                          of M2 and M4 held back in the
+                                          strip
 final      route                          fill, extraction, GDS            8
 eco        final                          the top's ECO script             8
 =========  =============================  ===============================  =======

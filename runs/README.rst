@@ -39,4 +39,7 @@ strip revision, first    47a234e  DRT iter 7    --    --      --    --        4,
 top, enable buffer out   244b364  sign-off      +12   0       +7.3  0         0      3,974     top_closure
 strip revision, second   71cd1e0  global route  -37   -53     --    0         --     --        strip_second
 strip revision, second   71cd1e0  DRT iter 15   --    --      --    --        436    --        strip_second
+partition, clean build   ecbcfcc  sign-off      +4.8  0       +8.7  0         0      6,245     clean_rebuild
+top, clean build         ecbcfcc  sign-off      +12   0       +7.3  0         0      3,974     clean_rebuild
+strip, M2 and M4 held    c6392b7  global route  -34   -68     +5.0  0         --     --        strip_third
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

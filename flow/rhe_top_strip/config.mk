@@ -34,8 +34,8 @@ export SCAN_REORDER_TCL =
 # In the narrowed strip the frame array's detailed route stalled on M2 and M4
 # with the full track count given to the global router (436 markers after 15
 # iterations, then rising). Half of those layers' tracks in the strip are
-# held back, which lifted some 6,000 um of M4 demand to M6 and M7 with no
-# overflow and the same slack at global route (-34.2 ps, against -34.5 ps at
+# held back. Against 0.3, that moved 4% of M4's global-route demand to M6
+# and M7, with no overflow and the same slack (-34.2 ps, against -34.5 ps at
 # 0.3 and -36.6 ps without).
 export PRE_GLOBAL_ROUTE_TCL      = $(PROJECT_DIR)/flow/rhe_top_strip/fastroute.tcl
 export STRIP_ROUTING_ADJUSTMENT  = M2 0.5 M4 0.5

@@ -45,7 +45,9 @@ ECO'd database rebuilt at commit `773bd25` (`runs/partition_eco.rst`).
 Figures of the top come from its fourth rebuild (from the clock tree on,
 flow scripts of `47a234e`) with the ECO round of `244b364`, judged by the
 full sign-off run and the own checks on that database
-(`runs/top_closure.rst`). The SRAM models are typical-only,
+(`runs/top_closure.rst`). Both levels were rebuilt from an empty build
+folder at `ecbcfcc` with the same figures (`runs/clean_rebuild.rst`). The
+SRAM models are typical-only,
 so every figure that rests on an SRAM arc is an estimate.
 
 | target | specification | measured | run |
@@ -139,10 +141,12 @@ output; point it at a cache folder with a link if you like.
   ingress SRAM's read enable stuck at 1 (extra reads that no output uses).
   Survivor 103, a spare result gate's enable, changes busy power only.
 - Every stage runs at a thread count fixed in the Makefile (the partition at
-  10 threads, the top at 4 up to its tree and 8 from routing on), so `make
-  signoff` with no arguments rebuilds what this README reports. A full clean
-  `make signoff` has not been run since the top's rebuild; the CI rehearsal
-  from a clean clone passes.
+  10 threads, the top at 4 up to its tree and 8 from routing on). From an
+  empty build folder at `ecbcfcc`, the targets that `make signoff` runs for
+  the two levels gave every figure of this README exactly again
+  (`runs/clean_rebuild.rst`). They were started one at a time, and the
+  target's last part, the strip revision's sign-off, has not completed, so
+  `make signoff` as one command has not passed.
 - `HASH_LANES` is 4. Two lanes would have come nearest the plan's estimate of
   24,000 cells a partition (33,750 against 42,623), but would halve the rate
   on long fields; the reasons are in `runs/trial_synthesis.rst`.
