@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
 }
 
+# OPEN
+remove_fillers
+global_route -start_incremental
+
 # SLICE GATE ENABLES
 # ingress_tvalid reaches the two slice load gates' ENA through an OAI21,
 # whose largest size in the library is x1. Under the routed wire to the gate
@@ -52,13 +56,8 @@ foreach inst [$block getInsts] {
 # The tree's repair also left a BUFx2 between ingress_tvalid's port buffer
 # and the first gate's AND3x4, which costs 21 ps and isolates nothing: the
 # port buffer is a BUFx12f with two loads. Any buffer on an enable's worst
-# path, other than a port buffer, is removed first. remove_buffers takes its
-# instances as separate arguments, and strips every buffer in the design,
-# the clock tree's too, when it gets none or a list that matches nothing.
-# So the instances are passed one by one, and only when there are some.
-# Removed inside the incremental global route, a chain of them stopped it
-# (GRT-0703), so they go before it opens, and their drivers' nets are
-# joined again inside it, which routes them afresh.
+# path, other than a port buffer, is removed first. The list is checked
+# because remove_buffers without one strips every buffer in the design.
 set enable_buffers {}
 foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
   foreach path_end [find_timing_paths -to $pin -path_delay max] {
@@ -69,36 +68,14 @@ foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
       if {![string match BUF* [get_property $inst ref_name]]} continue
       set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
       if {[llength [get_ports -quiet -of_objects $input_net]] > 0} continue
-      dict set enable_buffers [get_full_name $inst] $inst
+      lappend enable_buffers [get_full_name $inst]
     }
   }
 }
-puts "Slice gate enables: [dict size $enable_buffers] buffers removed ([dict keys $enable_buffers])"
-set enable_drivers {}
-dict for {name inst} $enable_buffers {
-  set input_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]]
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal] && ![dict exists $enable_buffers [[$iterm getInst] getName]]} {
-      lappend enable_drivers $iterm
-    }
-  }
-}
-if {[dict size $enable_buffers] > 0} {
-  set cells_before [llength [$block getInsts]]
-  remove_buffers {*}[dict values $enable_buffers]
-  set removed [expr {$cells_before - [llength [$block getInsts]]}]
-  if {$removed != [dict size $enable_buffers]} {
-    utl::error FLW 940 "remove_buffers took $removed cells, not the [dict size $enable_buffers] listed"
-  }
-}
-
-# OPEN
-remove_fillers
-global_route -start_incremental
-foreach iterm $enable_drivers {
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
+set enable_buffers [lsort -unique $enable_buffers]
+puts "Slice gate enables: [llength $enable_buffers] buffers removed ($enable_buffers)"
+if {[llength $enable_buffers] > 0} {
+  remove_buffers [get_cells $enable_buffers]
 }
 
 foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
