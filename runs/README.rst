@@ -42,4 +42,5 @@ strip revision, second   71cd1e0  DRT iter 15   --    --      --    --        43
 partition, clean build   ecbcfcc  sign-off      +4.8  0       +8.7  0         0      6,245     clean_rebuild
 top, clean build         ecbcfcc  sign-off      +12   0       +7.3  0         0      3,974     clean_rebuild
 strip, M2 and M4 held    c6392b7  global route  -34   -68     +5.0  0         --     --        strip_third
+strip, M2 and M4 held    c6392b7  routed        -62   -1,975  -49   0         0      --        strip_third
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

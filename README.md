@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
-![South-strip revision at global route: the frame array along the narrowed south strip](runs/images/rhe_top_strip_grt.png)
+![South-strip revision after detailed route of c6392b7: the strip's long runs on M6 and M7 over partition 0](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
@@ -21,12 +21,12 @@ SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
 stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
 run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
-The south-strip revision now starts its placement from the frozen top's
-cell places, which keeps the frame array in the narrowed strip, but its
-detailed route converges slowly (436 markers at the sixteenth iteration, all
-in the strip) and had not ended when these records were written
-(`runs/strip_second.rst`). It is not signed off, and release 1.0 is not
-tagged.
+The south-strip revision now routes: with half of M2 and M4 held back in
+the narrowed strip at global route, detailed route ended with no marker
+after 13 iterations (`runs/strip_third.rst`). Its final stage misses setup
+by 61.8 ps on the slice gates' enables, and its ECO round stops at the
+removal of a chain of three enable buffers, so it has no sign-off run. It is
+not signed off, and release 1.0 is not tagged.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
 partition's database are frozen at commit `a474fc3`. The top's netlist is
@@ -73,7 +73,7 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | placed from the frozen places, global route with no overflow and -36.6 ps on the slice gates; detailed route at 436 markers after 16 iterations, still running: not signed off | `make rhe_top_strip-eco`, `71cd1e0` |
+| strip revision | signed off with the same limits | detailed route with no marker after 13 iterations; final stage -61.8 ps setup (slice gate enables), -48.8 ps hold by the flow's report; ECO round stops (GRT-0703): not signed off | `make rhe_top_strip-final`, `c6392b7` |
 
 ## Build and test
 
@@ -125,15 +125,23 @@ output; point it at a cache folder with a link if you like.
   integration notes), as the requirements give no bump plan.
 - The strip revision (`rhe_top_strip`) has its flow, configuration, pin check
   and design review. Its first run placed the frame array in the channel
-  crossing (`runs/strip_first.rst`). The second run keeps the top's cells at
+  crossing (`runs/strip_first.rst`). The second keeps the top's cells at
   their frozen places, presses the strip's cells into its 23 remaining rows
-  and spreads them along the edge to 40% fill (`runs/strip_second.rst`).
-  Global route has no overflow and -36.6 ps of setup on the two slice gates'
-  enables, whose gated trees are deeper than in the first outline. Detailed
-  route falls slowly (21,683 markers at the first iteration, 436 at the
-  sixteenth) on the frame array's own nets, which now run in half the rows.
-  Its ECO round, sign-off, own checks, pin comparison, equivalence and
-  hand-off views have not run on it, and release 1.0 is not tagged.
+  and spreads them along the edge to 40% fill (`runs/strip_second.rst`), and
+  its detailed route stalled in the strip. The third holds back half of M2
+  and M4 in the strip at global route and routes with no marker
+  (`runs/strip_third.rst`). Two misses remain:
+  - The slice gates' enables miss setup by 34.2 ps at global route and
+    61.8 ps in the final report, against 5.8 and 11.2 ps in the top. The
+    gates' clocks arrive 30 ps earlier than in the top, because their gated
+    trees grew.
+  - The ECO round passes its list of enable buffers to `remove_buffers` as
+    one argument, which matches no instance once it holds more than one
+    (three here), and a chain of them removed inside the incremental global
+    route stops it (GRT-0703). A trial that removes them before that route
+    got through, but changed the top's ECO route, so it is not committed.
+  Its sign-off, own checks, pin comparison, equivalence and hand-off views
+  have not run on it, and release 1.0 is not tagged.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
