@@ -461,7 +461,9 @@ power-sources:
 # placement on run on it in a work folder of its own with the top's settings,
 # and the top's ECO round ends it. Its config includes the top's and
 # overrides some of its sections, so each key covers the stage's section of
-# both configs and the hooks they name.
+# both configs and the hooks they name. The floorplan's key takes the frozen
+# database by content, not the top's ECO key, so that a change of the ECO
+# script that leaves the frozen top as it is does not run the revision again.
 STRIP_CONFIGS := --config flow/rhe_top/config.mk --config flow/rhe_top_strip/config.mk
 STRIP_SCRIPT  := $(CURDIR)/eco/rhe_top_strip.tcl
 STRIP_START   ?= $(TOP_ECO_DIR)/6_final.odb
@@ -472,8 +474,7 @@ STRIP_STAGES  := place cts route final
 rhe_top_strip-floorplan: rhe_top-eco
 	@mkdir -p $(call keys,rhe_top_strip)
 	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections FLOORPLAN \
-	    --previous $(call keys,rhe_top)/eco --extra '$(DONT_USE_CELLS)' \
-	    --files $(STRIP_SCRIPT)) || exit 1; \
+	    --extra '$(DONT_USE_CELLS)' --files $(STRIP_SCRIPT) $(STRIP_START)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_top_strip)/floorplan 2>/dev/null)" ]; then \
 	  echo "rhe_top_strip floorplan: up to date ($$key)"; \
 	else \

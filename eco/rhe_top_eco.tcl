@@ -57,7 +57,9 @@ global_route -start_incremental
 # and the first gate's AND3x4, which costs 21 ps and isolates nothing: the
 # port buffer is a BUFx12f with two loads. Any buffer on an enable's worst
 # path, other than a port buffer, is removed first. The list is checked
-# because remove_buffers without one strips every buffer in the design.
+# because remove_buffers without one strips every buffer in the design, and
+# it takes the buffers as separate arguments: given as one list of several,
+# it matches none of them and strips every buffer too.
 set enable_buffers {}
 foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
   foreach path_end [find_timing_paths -to $pin -path_delay max] {
@@ -75,7 +77,7 @@ foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
 set enable_buffers [lsort -unique $enable_buffers]
 puts "Slice gate enables: [llength $enable_buffers] buffers removed ($enable_buffers)"
 if {[llength $enable_buffers] > 0} {
-  remove_buffers [get_cells $enable_buffers]
+  remove_buffers {*}[get_cells $enable_buffers]
 }
 
 foreach pin [get_pins {u_ingress/u_slice/g_slot*u_load_gate/u_icg/ENA}] {
@@ -146,10 +148,12 @@ report_worst_slack -max
 # A path launched in a partition keeps 20 ps. Flat timing, with the
 # partitions' own netlists and wires, read hold from partition 3's hash_data
 # into the merge 10.5 ps below what the partition's timing view gave here.
+# A level sets its number of rounds in ECO_HOLD_ROUNDS, four unless told.
 set hold_cell HB1xp67_ASAP7_75t_L
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 4}]
 set holds 0
 set refused {}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $hold_rounds} {incr round} {
   # Path ends lapse once the netlist changes: keep the pins' names.
   set pins {}
   foreach end [find_timing_paths -path_delay min -slack_max 20 -group_path_count 4000 -endpoint_path_count 1] {

@@ -30,6 +30,10 @@ export GLOBAL_PLACEMENT_ARGS = -incremental
 # The frozen chains stay in their order.
 export SCAN_REORDER_TCL =
 
+# The slice gates' clocks are aligned ahead of the repair, and their
+# enables lose the repair's buffers after it.
+export CTS_REPAIR_TCL = $(PROJECT_DIR)/flow/rhe_top_strip/cts_repair.tcl
+
 # ROUTING
 # In the narrowed strip the frame array's detailed route stalled on M2 and M4
 # with the full track count given to the global router (436 markers after 15
@@ -39,3 +43,8 @@ export SCAN_REORDER_TCL =
 # 0.3 and -36.6 ps without).
 export PRE_GLOBAL_ROUTE_TCL      = $(PROJECT_DIR)/flow/rhe_top_strip/fastroute.tcl
 export STRIP_ROUTING_ADJUSTMENT  = M2 0.5 M4 0.5
+
+# FINISH
+# Routing left some 560 endpoints under the ECO round's hold margin, against
+# 450 in the first outline, and four rounds of delay cells still left -20 ps.
+export ECO_HOLD_ROUNDS = 8
