@@ -42,8 +42,15 @@ foreach inst [$block getInsts] {
 }
 
 # OPEN
+# A level that sets ECO_FULL_GLOBAL_ROUTE routes every net globally again at
+# the end, with its own global-route hook, in place of the incremental route.
+# On the strip revision the incremental route, in which only the platform's
+# hook applies, was still in its maze stage after 35 minutes.
+set full_global_route [expr {[info exists ::env(ECO_FULL_GLOBAL_ROUTE)] && $::env(ECO_FULL_GLOBAL_ROUTE)}]
 remove_fillers
-global_route -start_incremental
+if {!$full_global_route} {
+  global_route -start_incremental
+}
 
 # SLICE GATE ENABLES
 # ingress_tvalid reaches the two slice load gates' ENA through an OAI21,
@@ -250,7 +257,12 @@ foreach net [$block getNets] {
   }
 }
 puts "[expr {[llength $rules] / 2}] nets route without their non-default rule"
-global_route -end_incremental
+if {$full_global_route} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 30 -resistance_aware -verbose
+} else {
+  global_route -end_incremental
+}
 
 detailed_route -output_drc $eco/6_eco_drc.rpt -output_maze $eco/maze.log -verbose 1
 if {![design_is_routed]} { error "ECO left unrouted nets" }

@@ -48,3 +48,7 @@ export STRIP_ROUTING_ADJUSTMENT  = M2 0.5 M4 0.5
 # Routing left some 560 endpoints under the ECO round's hold margin, against
 # 450 in the first outline, and four rounds of delay cells still left -20 ps.
 export ECO_HOLD_ROUNDS = 8
+# The round's incremental global route did not end in 35 minutes after some
+# 1,900 cells had changed, so every net is routed globally again, with this
+# revision's own hook.
+export ECO_FULL_GLOBAL_ROUTE = 1
