@@ -62,7 +62,8 @@ The target reads each SDC back in a fresh ``sta`` with only the netlist, the
 Liberty and the SPEF, and fails unless it reads without a message and gives
 the writing session's worst setup and hold slack at every corner.
 
-The strip revision's views are not built yet, because its databases are not.
+The strip revision's routed database is built and has a sign-off run,
+which fails (see the README). Its views are not built yet.
 
 Outlines and pins
 -----------------

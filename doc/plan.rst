@@ -631,13 +631,27 @@ floorplan  the frozen top's ECO'd routed  the strip script: outline,       4
            database                       rows, tracks, pins, buffers,
                                           taps, grid
 place      the revision's floorplan       global and detailed placement    4
-cts        placement                      the top's tree hooks             4
+cts        placement                      the top's tree hooks, and the    4
+                                          slice gates' clocks aligned
+                                          ahead of the repair
 route      tree                           the top's route settings, half   8
                                           of M2 and M4 held back in the
                                           strip
 final      route                          fill, extraction, GDS            8
-eco        final                          the top's ECO script             8
+eco        final                          the top's ECO script, with       8
+                                          eight hold rounds and a full
+                                          global route
 =========  =============================  ===============================  =======
+
+Both slice load gates take their enable from ``ingress_tvalid`` under the
+same input budget, so the earlier gate's clock sets the check. The
+revision's tree put the second gate on another leaf, 32 ps ahead of the
+first. Its repair hook (``flow/rhe_top_strip/cts_repair.tcl``) therefore
+gives the earlier gate BUFx2 stages at its clock pin until the two are
+within 10 ps, and after the top's repair it removes the buffers that the
+repair left on the enables' paths. The ECO round routes every net globally
+again with the revision's own route settings, because its incremental
+global route did not end after the round had changed some 1,900 cells.
 
 The revision is signed off with the top's limits, modes and macros. Its
 frozen check compares it with the frozen top: logic and pin order are kept,

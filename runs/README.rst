@@ -43,4 +43,7 @@ partition, clean build   ecbcfcc  sign-off      +4.8  0       +8.7  0         0 
 top, clean build         ecbcfcc  sign-off      +12   0       +7.3  0         0      3,974     clean_rebuild
 strip, M2 and M4 held    c6392b7  global route  -34   -68     +5.0  0         --     --        strip_third
 strip, M2 and M4 held    c6392b7  routed        -62   -1,975  -49   0         0      --        strip_third
+strip, gate clocks       9952692  global route  -3.2  -5.8    +5.1  0         --     --        strip_fourth
+strip, gate clocks       9952692  routed        -75   -1,195  -39   0         0      --        strip_fourth
+strip, ECO full route    4ca347c  sign-off      -42   -899    -22   0         0      4,276     strip_fourth
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

@@ -91,168 +91,328 @@ to_ns = "busy_end_ns"
 sources.VDD = [
   ["M7", 3.752, 27.240], ["M7", 3.752, 47.240], ["M7", 3.752, 67.240], ["M7", 3.752, 87.240],
   ["M7", 3.752, 107.240], ["M7", 3.752, 127.240], ["M7", 3.752, 147.240], ["M7", 3.752, 167.240],
-  ["M7", 3.752, 187.240], ["M7", 14.552, 27.240], ["M7", 14.552, 47.240], ["M7", 14.552, 67.240],
-  ["M7", 14.552, 87.240], ["M7", 14.552, 107.240], ["M7", 14.552, 127.240], ["M7", 14.552, 147.240],
-  ["M7", 14.552, 167.240], ["M7", 14.552, 187.240], ["M7", 25.352, 27.240], ["M7", 25.352, 47.240],
-  ["M7", 25.352, 67.240], ["M7", 25.352, 87.240], ["M7", 25.352, 107.240], ["M7", 25.352, 127.240],
-  ["M7", 25.352, 147.240], ["M7", 25.352, 167.240], ["M7", 25.352, 187.240], ["M7", 36.152, 27.240],
-  ["M7", 36.152, 47.240], ["M7", 36.152, 67.240], ["M7", 36.152, 87.240], ["M7", 36.152, 107.240],
-  ["M7", 36.152, 127.240], ["M7", 36.152, 147.240], ["M7", 36.152, 167.240], ["M7", 36.152, 187.240],
+  ["M7", 3.752, 187.240], ["M7", 9.152, 27.240], ["M7", 9.152, 47.240], ["M7", 9.152, 67.240],
+  ["M7", 9.152, 87.240], ["M7", 9.152, 107.240], ["M7", 9.152, 127.240], ["M7", 9.152, 147.240],
+  ["M7", 9.152, 167.240], ["M7", 9.152, 187.240], ["M7", 14.552, 27.240], ["M7", 14.552, 47.240],
+  ["M7", 14.552, 67.240], ["M7", 14.552, 87.240], ["M7", 14.552, 107.240], ["M7", 14.552, 127.240],
+  ["M7", 14.552, 147.240], ["M7", 14.552, 167.240], ["M7", 14.552, 187.240], ["M7", 19.952, 27.240],
+  ["M7", 19.952, 47.240], ["M7", 19.952, 67.240], ["M7", 19.952, 87.240], ["M7", 19.952, 107.240],
+  ["M7", 19.952, 127.240], ["M7", 19.952, 147.240], ["M7", 19.952, 167.240], ["M7", 19.952, 187.240],
+  ["M7", 25.352, 27.240], ["M7", 25.352, 47.240], ["M7", 25.352, 67.240], ["M7", 25.352, 87.240],
+  ["M7", 25.352, 107.240], ["M7", 25.352, 127.240], ["M7", 25.352, 147.240], ["M7", 25.352, 167.240],
+  ["M7", 25.352, 187.240], ["M7", 30.752, 27.240], ["M7", 30.752, 47.240], ["M7", 30.752, 67.240],
+  ["M7", 30.752, 87.240], ["M7", 30.752, 107.240], ["M7", 30.752, 127.240], ["M7", 30.752, 147.240],
+  ["M7", 30.752, 167.240], ["M7", 30.752, 187.240], ["M7", 36.152, 27.240], ["M7", 36.152, 47.240],
+  ["M7", 36.152, 67.240], ["M7", 36.152, 87.240], ["M7", 36.152, 107.240], ["M7", 36.152, 127.240],
+  ["M7", 36.152, 147.240], ["M7", 36.152, 167.240], ["M7", 36.152, 187.240], ["M7", 41.552, 27.240],
+  ["M7", 41.552, 47.240], ["M7", 41.552, 67.240], ["M7", 41.552, 87.240], ["M7", 41.552, 107.240],
+  ["M7", 41.552, 127.240], ["M7", 41.552, 147.240], ["M7", 41.552, 167.240], ["M7", 41.552, 187.240],
   ["M7", 46.952, 27.240], ["M7", 46.952, 47.240], ["M7", 46.952, 67.240], ["M7", 46.952, 87.240],
   ["M7", 46.952, 107.240], ["M7", 46.952, 127.240], ["M7", 46.952, 147.240], ["M7", 46.952, 167.240],
-  ["M7", 46.952, 187.240], ["M7", 57.752, 27.240], ["M7", 57.752, 47.240], ["M7", 57.752, 67.240],
-  ["M7", 57.752, 87.240], ["M7", 57.752, 107.240], ["M7", 57.752, 127.240], ["M7", 57.752, 147.240],
-  ["M7", 57.752, 167.240], ["M7", 57.752, 187.240], ["M7", 68.552, 27.240], ["M7", 68.552, 47.240],
-  ["M7", 68.552, 67.240], ["M7", 68.552, 87.240], ["M7", 68.552, 107.240], ["M7", 68.552, 127.240],
-  ["M7", 68.552, 147.240], ["M7", 68.552, 167.240], ["M7", 68.552, 187.240], ["M7", 79.352, 27.240],
-  ["M7", 79.352, 47.240], ["M7", 79.352, 67.240], ["M7", 79.352, 87.240], ["M7", 79.352, 107.240],
-  ["M7", 79.352, 127.240], ["M7", 79.352, 147.240], ["M7", 79.352, 167.240], ["M7", 79.352, 187.240],
+  ["M7", 46.952, 187.240], ["M7", 52.352, 27.240], ["M7", 52.352, 47.240], ["M7", 52.352, 67.240],
+  ["M7", 52.352, 87.240], ["M7", 52.352, 107.240], ["M7", 52.352, 127.240], ["M7", 52.352, 147.240],
+  ["M7", 52.352, 167.240], ["M7", 52.352, 187.240], ["M7", 57.752, 27.240], ["M7", 57.752, 47.240],
+  ["M7", 57.752, 67.240], ["M7", 57.752, 87.240], ["M7", 57.752, 107.240], ["M7", 57.752, 127.240],
+  ["M7", 57.752, 147.240], ["M7", 57.752, 167.240], ["M7", 57.752, 187.240], ["M7", 63.152, 27.240],
+  ["M7", 63.152, 47.240], ["M7", 63.152, 67.240], ["M7", 63.152, 87.240], ["M7", 63.152, 107.240],
+  ["M7", 63.152, 127.240], ["M7", 63.152, 147.240], ["M7", 63.152, 167.240], ["M7", 63.152, 187.240],
+  ["M7", 68.552, 27.240], ["M7", 68.552, 47.240], ["M7", 68.552, 67.240], ["M7", 68.552, 87.240],
+  ["M7", 68.552, 107.240], ["M7", 68.552, 127.240], ["M7", 68.552, 147.240], ["M7", 68.552, 167.240],
+  ["M7", 68.552, 187.240], ["M7", 73.952, 27.240], ["M7", 73.952, 47.240], ["M7", 73.952, 67.240],
+  ["M7", 73.952, 87.240], ["M7", 73.952, 107.240], ["M7", 73.952, 127.240], ["M7", 73.952, 147.240],
+  ["M7", 73.952, 167.240], ["M7", 73.952, 187.240], ["M7", 79.352, 27.240], ["M7", 79.352, 47.240],
+  ["M7", 79.352, 67.240], ["M7", 79.352, 87.240], ["M7", 79.352, 107.240], ["M7", 79.352, 127.240],
+  ["M7", 79.352, 147.240], ["M7", 79.352, 167.240], ["M7", 79.352, 187.240], ["M7", 84.752, 27.240],
+  ["M7", 84.752, 47.240], ["M7", 84.752, 67.240], ["M7", 84.752, 87.240], ["M7", 84.752, 107.240],
+  ["M7", 84.752, 127.240], ["M7", 84.752, 147.240], ["M7", 84.752, 167.240], ["M7", 84.752, 187.240],
   ["M7", 90.152, 27.240], ["M7", 90.152, 47.240], ["M7", 90.152, 67.240], ["M7", 90.152, 87.240],
   ["M7", 90.152, 107.240], ["M7", 90.152, 127.240], ["M7", 90.152, 147.240], ["M7", 90.152, 167.240],
-  ["M7", 90.152, 187.240], ["M7", 100.952, 27.240], ["M7", 100.952, 47.240], ["M7", 100.952, 67.240],
-  ["M7", 100.952, 87.240], ["M7", 100.952, 107.240], ["M7", 100.952, 127.240], ["M7", 100.952, 147.240],
-  ["M7", 100.952, 167.240], ["M7", 100.952, 187.240], ["M7", 111.752, 27.240], ["M7", 111.752, 47.240],
-  ["M7", 111.752, 67.240], ["M7", 111.752, 87.240], ["M7", 111.752, 107.240], ["M7", 111.752, 127.240],
-  ["M7", 111.752, 147.240], ["M7", 111.752, 167.240], ["M7", 111.752, 187.240], ["M7", 122.552, 27.240],
-  ["M7", 122.552, 47.240], ["M7", 122.552, 67.240], ["M7", 122.552, 87.240], ["M7", 122.552, 107.240],
-  ["M7", 122.552, 127.240], ["M7", 122.552, 147.240], ["M7", 122.552, 167.240], ["M7", 122.552, 187.240],
+  ["M7", 90.152, 187.240], ["M7", 95.552, 27.240], ["M7", 95.552, 47.240], ["M7", 95.552, 67.240],
+  ["M7", 95.552, 87.240], ["M7", 95.552, 107.240], ["M7", 95.552, 127.240], ["M7", 95.552, 147.240],
+  ["M7", 95.552, 167.240], ["M7", 95.552, 187.240], ["M7", 100.952, 27.240], ["M7", 100.952, 47.240],
+  ["M7", 100.952, 67.240], ["M7", 100.952, 87.240], ["M7", 100.952, 107.240], ["M7", 100.952, 127.240],
+  ["M7", 100.952, 147.240], ["M7", 100.952, 167.240], ["M7", 100.952, 187.240], ["M7", 106.352, 27.240],
+  ["M7", 106.352, 47.240], ["M7", 106.352, 67.240], ["M7", 106.352, 87.240], ["M7", 106.352, 107.240],
+  ["M7", 106.352, 127.240], ["M7", 106.352, 147.240], ["M7", 106.352, 167.240], ["M7", 106.352, 187.240],
+  ["M7", 111.752, 27.240], ["M7", 111.752, 47.240], ["M7", 111.752, 67.240], ["M7", 111.752, 87.240],
+  ["M7", 111.752, 107.240], ["M7", 111.752, 127.240], ["M7", 111.752, 147.240], ["M7", 111.752, 167.240],
+  ["M7", 111.752, 187.240], ["M7", 117.152, 27.240], ["M7", 117.152, 47.240], ["M7", 117.152, 67.240],
+  ["M7", 117.152, 87.240], ["M7", 117.152, 107.240], ["M7", 117.152, 127.240], ["M7", 117.152, 147.240],
+  ["M7", 117.152, 167.240], ["M7", 117.152, 187.240], ["M7", 122.552, 27.240], ["M7", 122.552, 47.240],
+  ["M7", 122.552, 67.240], ["M7", 122.552, 87.240], ["M7", 122.552, 107.240], ["M7", 122.552, 127.240],
+  ["M7", 122.552, 147.240], ["M7", 122.552, 167.240], ["M7", 122.552, 187.240], ["M7", 127.952, 27.240],
+  ["M7", 127.952, 47.240], ["M7", 127.952, 67.240], ["M7", 127.952, 87.240], ["M7", 127.952, 107.240],
+  ["M7", 127.952, 127.240], ["M7", 127.952, 147.240], ["M7", 127.952, 167.240], ["M7", 127.952, 187.240],
   ["M7", 133.352, 27.240], ["M7", 133.352, 47.240], ["M7", 133.352, 67.240], ["M7", 133.352, 87.240],
   ["M7", 133.352, 107.240], ["M7", 133.352, 127.240], ["M7", 133.352, 147.240], ["M7", 133.352, 167.240],
-  ["M7", 133.352, 187.240], ["M7", 144.152, 27.240], ["M7", 144.152, 47.240], ["M7", 144.152, 67.240],
-  ["M7", 144.152, 87.240], ["M7", 144.152, 107.240], ["M7", 144.152, 127.240], ["M7", 144.152, 147.240],
-  ["M7", 144.152, 167.240], ["M7", 144.152, 187.240], ["M7", 154.952, 27.240], ["M7", 154.952, 47.240],
-  ["M7", 154.952, 67.240], ["M7", 154.952, 87.240], ["M7", 154.952, 107.240], ["M7", 154.952, 127.240],
-  ["M7", 154.952, 147.240], ["M7", 154.952, 167.240], ["M7", 154.952, 187.240], ["M7", 165.752, 27.240],
-  ["M7", 165.752, 47.240], ["M7", 165.752, 67.240], ["M7", 165.752, 87.240], ["M7", 165.752, 107.240],
-  ["M7", 165.752, 127.240], ["M7", 165.752, 147.240], ["M7", 165.752, 167.240], ["M7", 165.752, 187.240],
+  ["M7", 133.352, 187.240], ["M7", 138.752, 27.240], ["M7", 138.752, 47.240], ["M7", 138.752, 67.240],
+  ["M7", 138.752, 87.240], ["M7", 138.752, 107.240], ["M7", 138.752, 127.240], ["M7", 138.752, 147.240],
+  ["M7", 138.752, 167.240], ["M7", 138.752, 187.240], ["M7", 144.152, 27.240], ["M7", 144.152, 47.240],
+  ["M7", 144.152, 67.240], ["M7", 144.152, 87.240], ["M7", 144.152, 107.240], ["M7", 144.152, 127.240],
+  ["M7", 144.152, 147.240], ["M7", 144.152, 167.240], ["M7", 144.152, 187.240], ["M7", 149.552, 27.240],
+  ["M7", 149.552, 47.240], ["M7", 149.552, 67.240], ["M7", 149.552, 87.240], ["M7", 149.552, 107.240],
+  ["M7", 149.552, 127.240], ["M7", 149.552, 147.240], ["M7", 149.552, 167.240], ["M7", 149.552, 187.240],
+  ["M7", 154.952, 27.240], ["M7", 154.952, 47.240], ["M7", 154.952, 67.240], ["M7", 154.952, 87.240],
+  ["M7", 154.952, 107.240], ["M7", 154.952, 127.240], ["M7", 154.952, 147.240], ["M7", 154.952, 167.240],
+  ["M7", 154.952, 187.240], ["M7", 160.352, 27.240], ["M7", 160.352, 47.240], ["M7", 160.352, 67.240],
+  ["M7", 160.352, 87.240], ["M7", 160.352, 107.240], ["M7", 160.352, 127.240], ["M7", 160.352, 147.240],
+  ["M7", 160.352, 167.240], ["M7", 160.352, 187.240], ["M7", 165.752, 27.240], ["M7", 165.752, 47.240],
+  ["M7", 165.752, 67.240], ["M7", 165.752, 87.240], ["M7", 165.752, 107.240], ["M7", 165.752, 127.240],
+  ["M7", 165.752, 147.240], ["M7", 165.752, 167.240], ["M7", 165.752, 187.240], ["M7", 171.152, 27.240],
+  ["M7", 171.152, 47.240], ["M7", 171.152, 67.240], ["M7", 171.152, 87.240], ["M7", 171.152, 107.240],
+  ["M7", 171.152, 127.240], ["M7", 171.152, 147.240], ["M7", 171.152, 167.240], ["M7", 171.152, 187.240],
   ["M7", 176.552, 27.240], ["M7", 176.552, 47.240], ["M7", 176.552, 67.240], ["M7", 176.552, 87.240],
   ["M7", 176.552, 107.240], ["M7", 176.552, 127.240], ["M7", 176.552, 147.240], ["M7", 176.552, 167.240],
-  ["M7", 176.552, 187.240], ["M7", 187.352, 27.240], ["M7", 187.352, 47.240], ["M7", 187.352, 67.240],
-  ["M7", 187.352, 87.240], ["M7", 187.352, 107.240], ["M7", 187.352, 127.240], ["M7", 187.352, 147.240],
-  ["M7", 187.352, 167.240], ["M7", 187.352, 187.240], ["M7", 198.152, 27.240], ["M7", 198.152, 47.240],
-  ["M7", 198.152, 67.240], ["M7", 198.152, 87.240], ["M7", 198.152, 107.240], ["M7", 198.152, 127.240],
-  ["M7", 198.152, 147.240], ["M7", 198.152, 167.240], ["M7", 198.152, 187.240], ["M7", 208.952, 27.240],
-  ["M7", 208.952, 47.240], ["M7", 208.952, 67.240], ["M7", 208.952, 87.240], ["M7", 208.952, 107.240],
-  ["M7", 208.952, 127.240], ["M7", 208.952, 147.240], ["M7", 208.952, 167.240], ["M7", 208.952, 187.240],
+  ["M7", 176.552, 187.240], ["M7", 181.952, 27.240], ["M7", 181.952, 47.240], ["M7", 181.952, 67.240],
+  ["M7", 181.952, 87.240], ["M7", 181.952, 107.240], ["M7", 181.952, 127.240], ["M7", 181.952, 147.240],
+  ["M7", 181.952, 167.240], ["M7", 181.952, 187.240], ["M7", 187.352, 27.240], ["M7", 187.352, 47.240],
+  ["M7", 187.352, 67.240], ["M7", 187.352, 87.240], ["M7", 187.352, 107.240], ["M7", 187.352, 127.240],
+  ["M7", 187.352, 147.240], ["M7", 187.352, 167.240], ["M7", 187.352, 187.240], ["M7", 192.752, 27.240],
+  ["M7", 192.752, 47.240], ["M7", 192.752, 67.240], ["M7", 192.752, 87.240], ["M7", 192.752, 107.240],
+  ["M7", 192.752, 127.240], ["M7", 192.752, 147.240], ["M7", 192.752, 167.240], ["M7", 192.752, 187.240],
+  ["M7", 198.152, 27.240], ["M7", 198.152, 47.240], ["M7", 198.152, 67.240], ["M7", 198.152, 87.240],
+  ["M7", 198.152, 107.240], ["M7", 198.152, 127.240], ["M7", 198.152, 147.240], ["M7", 198.152, 167.240],
+  ["M7", 198.152, 187.240], ["M7", 203.552, 27.240], ["M7", 203.552, 47.240], ["M7", 203.552, 67.240],
+  ["M7", 203.552, 87.240], ["M7", 203.552, 107.240], ["M7", 203.552, 127.240], ["M7", 203.552, 147.240],
+  ["M7", 203.552, 167.240], ["M7", 203.552, 187.240], ["M7", 208.952, 27.240], ["M7", 208.952, 47.240],
+  ["M7", 208.952, 67.240], ["M7", 208.952, 87.240], ["M7", 208.952, 107.240], ["M7", 208.952, 127.240],
+  ["M7", 208.952, 147.240], ["M7", 208.952, 167.240], ["M7", 208.952, 187.240], ["M7", 214.352, 27.240],
+  ["M7", 214.352, 47.240], ["M7", 214.352, 67.240], ["M7", 214.352, 87.240], ["M7", 214.352, 107.240],
+  ["M7", 214.352, 127.240], ["M7", 214.352, 147.240], ["M7", 214.352, 167.240], ["M7", 214.352, 187.240],
   ["M7", 219.752, 27.240], ["M7", 219.752, 47.240], ["M7", 219.752, 67.240], ["M7", 219.752, 87.240],
   ["M7", 219.752, 107.240], ["M7", 219.752, 127.240], ["M7", 219.752, 147.240], ["M7", 219.752, 167.240],
-  ["M7", 219.752, 187.240], ["M7", 230.552, 27.240], ["M7", 230.552, 47.240], ["M7", 230.552, 67.240],
-  ["M7", 230.552, 87.240], ["M7", 230.552, 107.240], ["M7", 230.552, 127.240], ["M7", 230.552, 147.240],
-  ["M7", 230.552, 167.240], ["M7", 230.552, 187.240], ["M7", 241.352, 27.240], ["M7", 241.352, 47.240],
-  ["M7", 241.352, 67.240], ["M7", 241.352, 87.240], ["M7", 241.352, 107.240], ["M7", 241.352, 127.240],
-  ["M7", 241.352, 147.240], ["M7", 241.352, 167.240], ["M7", 241.352, 187.240], ["M7", 252.152, 27.240],
-  ["M7", 252.152, 47.240], ["M7", 252.152, 67.240], ["M7", 252.152, 87.240], ["M7", 252.152, 107.240],
-  ["M7", 252.152, 127.240], ["M7", 252.152, 147.240], ["M7", 252.152, 167.240], ["M7", 252.152, 187.240],
+  ["M7", 219.752, 187.240], ["M7", 225.152, 27.240], ["M7", 225.152, 47.240], ["M7", 225.152, 67.240],
+  ["M7", 225.152, 87.240], ["M7", 225.152, 107.240], ["M7", 225.152, 127.240], ["M7", 225.152, 147.240],
+  ["M7", 225.152, 167.240], ["M7", 225.152, 187.240], ["M7", 230.552, 27.240], ["M7", 230.552, 47.240],
+  ["M7", 230.552, 67.240], ["M7", 230.552, 87.240], ["M7", 230.552, 107.240], ["M7", 230.552, 127.240],
+  ["M7", 230.552, 147.240], ["M7", 230.552, 167.240], ["M7", 230.552, 187.240], ["M7", 235.952, 27.240],
+  ["M7", 235.952, 47.240], ["M7", 235.952, 67.240], ["M7", 235.952, 87.240], ["M7", 235.952, 107.240],
+  ["M7", 235.952, 127.240], ["M7", 235.952, 147.240], ["M7", 235.952, 167.240], ["M7", 235.952, 187.240],
+  ["M7", 241.352, 27.240], ["M7", 241.352, 47.240], ["M7", 241.352, 67.240], ["M7", 241.352, 87.240],
+  ["M7", 241.352, 107.240], ["M7", 241.352, 127.240], ["M7", 241.352, 147.240], ["M7", 241.352, 167.240],
+  ["M7", 241.352, 187.240], ["M7", 246.752, 27.240], ["M7", 246.752, 47.240], ["M7", 246.752, 67.240],
+  ["M7", 246.752, 87.240], ["M7", 246.752, 107.240], ["M7", 246.752, 127.240], ["M7", 246.752, 147.240],
+  ["M7", 246.752, 167.240], ["M7", 246.752, 187.240], ["M7", 252.152, 27.240], ["M7", 252.152, 47.240],
+  ["M7", 252.152, 67.240], ["M7", 252.152, 87.240], ["M7", 252.152, 107.240], ["M7", 252.152, 127.240],
+  ["M7", 252.152, 147.240], ["M7", 252.152, 167.240], ["M7", 252.152, 187.240], ["M7", 257.552, 27.240],
+  ["M7", 257.552, 47.240], ["M7", 257.552, 67.240], ["M7", 257.552, 87.240], ["M7", 257.552, 107.240],
+  ["M7", 257.552, 127.240], ["M7", 257.552, 147.240], ["M7", 257.552, 167.240], ["M7", 257.552, 187.240],
   ["M7", 262.952, 27.240], ["M7", 262.952, 47.240], ["M7", 262.952, 67.240], ["M7", 262.952, 87.240],
   ["M7", 262.952, 107.240], ["M7", 262.952, 127.240], ["M7", 262.952, 147.240], ["M7", 262.952, 167.240],
-  ["M7", 262.952, 187.240], ["M7", 273.752, 27.240], ["M7", 273.752, 47.240], ["M7", 273.752, 67.240],
-  ["M7", 273.752, 87.240], ["M7", 273.752, 107.240], ["M7", 273.752, 127.240], ["M7", 273.752, 147.240],
-  ["M7", 273.752, 167.240], ["M7", 273.752, 187.240], ["M7", 284.552, 27.240], ["M7", 284.552, 47.240],
-  ["M7", 284.552, 67.240], ["M7", 284.552, 87.240], ["M7", 284.552, 107.240], ["M7", 284.552, 127.240],
-  ["M7", 284.552, 147.240], ["M7", 284.552, 167.240], ["M7", 284.552, 187.240], ["M7", 295.352, 27.240],
-  ["M7", 295.352, 47.240], ["M7", 295.352, 67.240], ["M7", 295.352, 87.240], ["M7", 295.352, 107.240],
-  ["M7", 295.352, 127.240], ["M7", 295.352, 147.240], ["M7", 295.352, 167.240], ["M7", 295.352, 187.240],
+  ["M7", 262.952, 187.240], ["M7", 268.352, 27.240], ["M7", 268.352, 47.240], ["M7", 268.352, 67.240],
+  ["M7", 268.352, 87.240], ["M7", 268.352, 107.240], ["M7", 268.352, 127.240], ["M7", 268.352, 147.240],
+  ["M7", 268.352, 167.240], ["M7", 268.352, 187.240], ["M7", 273.752, 27.240], ["M7", 273.752, 47.240],
+  ["M7", 273.752, 67.240], ["M7", 273.752, 87.240], ["M7", 273.752, 107.240], ["M7", 273.752, 127.240],
+  ["M7", 273.752, 147.240], ["M7", 273.752, 167.240], ["M7", 273.752, 187.240], ["M7", 279.152, 27.240],
+  ["M7", 279.152, 47.240], ["M7", 279.152, 67.240], ["M7", 279.152, 87.240], ["M7", 279.152, 107.240],
+  ["M7", 279.152, 127.240], ["M7", 279.152, 147.240], ["M7", 279.152, 167.240], ["M7", 279.152, 187.240],
+  ["M7", 284.552, 27.240], ["M7", 284.552, 47.240], ["M7", 284.552, 67.240], ["M7", 284.552, 87.240],
+  ["M7", 284.552, 107.240], ["M7", 284.552, 127.240], ["M7", 284.552, 147.240], ["M7", 284.552, 167.240],
+  ["M7", 284.552, 187.240], ["M7", 289.952, 27.240], ["M7", 289.952, 47.240], ["M7", 289.952, 67.240],
+  ["M7", 289.952, 87.240], ["M7", 289.952, 107.240], ["M7", 289.952, 127.240], ["M7", 289.952, 147.240],
+  ["M7", 289.952, 167.240], ["M7", 289.952, 187.240], ["M7", 295.352, 27.240], ["M7", 295.352, 47.240],
+  ["M7", 295.352, 67.240], ["M7", 295.352, 87.240], ["M7", 295.352, 107.240], ["M7", 295.352, 127.240],
+  ["M7", 295.352, 147.240], ["M7", 295.352, 167.240], ["M7", 295.352, 187.240], ["M7", 300.752, 27.240],
+  ["M7", 300.752, 47.240], ["M7", 300.752, 67.240], ["M7", 300.752, 87.240], ["M7", 300.752, 107.240],
+  ["M7", 300.752, 127.240], ["M7", 300.752, 147.240], ["M7", 300.752, 167.240], ["M7", 300.752, 187.240],
   ["M7", 306.152, 27.240], ["M7", 306.152, 47.240], ["M7", 306.152, 67.240], ["M7", 306.152, 87.240],
   ["M7", 306.152, 107.240], ["M7", 306.152, 127.240], ["M7", 306.152, 147.240], ["M7", 306.152, 167.240],
-  ["M7", 306.152, 187.240], ["M7", 316.952, 27.240], ["M7", 316.952, 47.240], ["M7", 316.952, 67.240],
-  ["M7", 316.952, 87.240], ["M7", 316.952, 107.240], ["M7", 316.952, 127.240], ["M7", 316.952, 147.240],
-  ["M7", 316.952, 167.240], ["M7", 316.952, 187.240], ["M7", 327.752, 27.240], ["M7", 327.752, 47.240],
-  ["M7", 327.752, 67.240], ["M7", 327.752, 87.240], ["M7", 327.752, 107.240], ["M7", 327.752, 127.240],
-  ["M7", 327.752, 147.240], ["M7", 327.752, 167.240], ["M7", 327.752, 187.240], ["M7", 338.552, 27.240],
-  ["M7", 338.552, 47.240], ["M7", 338.552, 67.240], ["M7", 338.552, 87.240], ["M7", 338.552, 107.240],
-  ["M7", 338.552, 127.240], ["M7", 338.552, 147.240], ["M7", 338.552, 167.240], ["M7", 338.552, 187.240],
+  ["M7", 306.152, 187.240], ["M7", 311.552, 27.240], ["M7", 311.552, 47.240], ["M7", 311.552, 67.240],
+  ["M7", 311.552, 87.240], ["M7", 311.552, 107.240], ["M7", 311.552, 127.240], ["M7", 311.552, 147.240],
+  ["M7", 311.552, 167.240], ["M7", 311.552, 187.240], ["M7", 316.952, 27.240], ["M7", 316.952, 47.240],
+  ["M7", 316.952, 67.240], ["M7", 316.952, 87.240], ["M7", 316.952, 107.240], ["M7", 316.952, 127.240],
+  ["M7", 316.952, 147.240], ["M7", 316.952, 167.240], ["M7", 316.952, 187.240], ["M7", 322.352, 27.240],
+  ["M7", 322.352, 47.240], ["M7", 322.352, 67.240], ["M7", 322.352, 87.240], ["M7", 322.352, 107.240],
+  ["M7", 322.352, 127.240], ["M7", 322.352, 147.240], ["M7", 322.352, 167.240], ["M7", 322.352, 187.240],
+  ["M7", 327.752, 27.240], ["M7", 327.752, 47.240], ["M7", 327.752, 67.240], ["M7", 327.752, 87.240],
+  ["M7", 327.752, 107.240], ["M7", 327.752, 127.240], ["M7", 327.752, 147.240], ["M7", 327.752, 167.240],
+  ["M7", 327.752, 187.240], ["M7", 333.152, 27.240], ["M7", 333.152, 47.240], ["M7", 333.152, 67.240],
+  ["M7", 333.152, 87.240], ["M7", 333.152, 107.240], ["M7", 333.152, 127.240], ["M7", 333.152, 147.240],
+  ["M7", 333.152, 167.240], ["M7", 333.152, 187.240], ["M7", 338.552, 27.240], ["M7", 338.552, 47.240],
+  ["M7", 338.552, 67.240], ["M7", 338.552, 87.240], ["M7", 338.552, 107.240], ["M7", 338.552, 127.240],
+  ["M7", 338.552, 147.240], ["M7", 338.552, 167.240], ["M7", 338.552, 187.240], ["M7", 343.952, 27.240],
+  ["M7", 343.952, 47.240], ["M7", 343.952, 67.240], ["M7", 343.952, 87.240], ["M7", 343.952, 107.240],
+  ["M7", 343.952, 127.240], ["M7", 343.952, 147.240], ["M7", 343.952, 167.240], ["M7", 343.952, 187.240],
   ["M7", 349.352, 27.240], ["M7", 349.352, 47.240], ["M7", 349.352, 67.240], ["M7", 349.352, 87.240],
   ["M7", 349.352, 107.240], ["M7", 349.352, 127.240], ["M7", 349.352, 147.240], ["M7", 349.352, 167.240],
-  ["M7", 349.352, 187.240], ["M7", 360.152, 27.240], ["M7", 360.152, 47.240], ["M7", 360.152, 67.240],
-  ["M7", 360.152, 87.240], ["M7", 360.152, 107.240], ["M7", 360.152, 127.240], ["M7", 360.152, 147.240],
-  ["M7", 360.152, 167.240], ["M7", 360.152, 187.240], ["M7", 370.952, 27.240], ["M7", 370.952, 47.240],
-  ["M7", 370.952, 67.240], ["M7", 370.952, 87.240], ["M7", 370.952, 107.240], ["M7", 370.952, 127.240],
-  ["M7", 370.952, 147.240], ["M7", 370.952, 167.240], ["M7", 370.952, 187.240], ["M7", 381.752, 27.240],
-  ["M7", 381.752, 47.240], ["M7", 381.752, 67.240], ["M7", 381.752, 87.240], ["M7", 381.752, 107.240],
-  ["M7", 381.752, 127.240], ["M7", 381.752, 147.240], ["M7", 381.752, 167.240], ["M7", 381.752, 187.240],
+  ["M7", 349.352, 187.240], ["M7", 354.752, 27.240], ["M7", 354.752, 47.240], ["M7", 354.752, 67.240],
+  ["M7", 354.752, 87.240], ["M7", 354.752, 107.240], ["M7", 354.752, 127.240], ["M7", 354.752, 147.240],
+  ["M7", 354.752, 167.240], ["M7", 354.752, 187.240], ["M7", 360.152, 27.240], ["M7", 360.152, 47.240],
+  ["M7", 360.152, 67.240], ["M7", 360.152, 87.240], ["M7", 360.152, 107.240], ["M7", 360.152, 127.240],
+  ["M7", 360.152, 147.240], ["M7", 360.152, 167.240], ["M7", 360.152, 187.240], ["M7", 365.552, 27.240],
+  ["M7", 365.552, 47.240], ["M7", 365.552, 67.240], ["M7", 365.552, 87.240], ["M7", 365.552, 107.240],
+  ["M7", 365.552, 127.240], ["M7", 365.552, 147.240], ["M7", 365.552, 167.240], ["M7", 365.552, 187.240],
+  ["M7", 370.952, 27.240], ["M7", 370.952, 47.240], ["M7", 370.952, 67.240], ["M7", 370.952, 87.240],
+  ["M7", 370.952, 107.240], ["M7", 370.952, 127.240], ["M7", 370.952, 147.240], ["M7", 370.952, 167.240],
+  ["M7", 370.952, 187.240], ["M7", 376.352, 27.240], ["M7", 376.352, 47.240], ["M7", 376.352, 67.240],
+  ["M7", 376.352, 87.240], ["M7", 376.352, 107.240], ["M7", 376.352, 127.240], ["M7", 376.352, 147.240],
+  ["M7", 376.352, 167.240], ["M7", 376.352, 187.240], ["M7", 381.752, 27.240], ["M7", 381.752, 47.240],
+  ["M7", 381.752, 67.240], ["M7", 381.752, 87.240], ["M7", 381.752, 107.240], ["M7", 381.752, 127.240],
+  ["M7", 381.752, 147.240], ["M7", 381.752, 167.240], ["M7", 381.752, 187.240],
 ]
 sources.VSS = [
   ["M7", 3.080, 17.240], ["M7", 3.080, 37.240], ["M7", 3.080, 57.240], ["M7", 3.080, 77.240],
   ["M7", 3.080, 97.240], ["M7", 3.080, 117.240], ["M7", 3.080, 137.240], ["M7", 3.080, 157.240],
-  ["M7", 3.080, 177.240], ["M7", 13.880, 17.240], ["M7", 13.880, 37.240], ["M7", 13.880, 57.240],
-  ["M7", 13.880, 77.240], ["M7", 13.880, 97.240], ["M7", 13.880, 117.240], ["M7", 13.880, 137.240],
-  ["M7", 13.880, 157.240], ["M7", 13.880, 177.240], ["M7", 24.680, 17.240], ["M7", 24.680, 37.240],
-  ["M7", 24.680, 57.240], ["M7", 24.680, 77.240], ["M7", 24.680, 97.240], ["M7", 24.680, 117.240],
-  ["M7", 24.680, 137.240], ["M7", 24.680, 157.240], ["M7", 24.680, 177.240], ["M7", 35.480, 17.240],
-  ["M7", 35.480, 37.240], ["M7", 35.480, 57.240], ["M7", 35.480, 77.240], ["M7", 35.480, 97.240],
-  ["M7", 35.480, 117.240], ["M7", 35.480, 137.240], ["M7", 35.480, 157.240], ["M7", 35.480, 177.240],
+  ["M7", 3.080, 177.240], ["M7", 8.480, 17.240], ["M7", 8.480, 37.240], ["M7", 8.480, 57.240],
+  ["M7", 8.480, 77.240], ["M7", 8.480, 97.240], ["M7", 8.480, 117.240], ["M7", 8.480, 137.240],
+  ["M7", 8.480, 157.240], ["M7", 8.480, 177.240], ["M7", 13.880, 17.240], ["M7", 13.880, 37.240],
+  ["M7", 13.880, 57.240], ["M7", 13.880, 77.240], ["M7", 13.880, 97.240], ["M7", 13.880, 117.240],
+  ["M7", 13.880, 137.240], ["M7", 13.880, 157.240], ["M7", 13.880, 177.240], ["M7", 19.280, 17.240],
+  ["M7", 19.280, 37.240], ["M7", 19.280, 57.240], ["M7", 19.280, 77.240], ["M7", 19.280, 97.240],
+  ["M7", 19.280, 117.240], ["M7", 19.280, 137.240], ["M7", 19.280, 157.240], ["M7", 19.280, 177.240],
+  ["M7", 24.680, 17.240], ["M7", 24.680, 37.240], ["M7", 24.680, 57.240], ["M7", 24.680, 77.240],
+  ["M7", 24.680, 97.240], ["M7", 24.680, 117.240], ["M7", 24.680, 137.240], ["M7", 24.680, 157.240],
+  ["M7", 24.680, 177.240], ["M7", 30.080, 17.240], ["M7", 30.080, 37.240], ["M7", 30.080, 57.240],
+  ["M7", 30.080, 77.240], ["M7", 30.080, 97.240], ["M7", 30.080, 117.240], ["M7", 30.080, 137.240],
+  ["M7", 30.080, 157.240], ["M7", 30.080, 177.240], ["M7", 35.480, 17.240], ["M7", 35.480, 37.240],
+  ["M7", 35.480, 57.240], ["M7", 35.480, 77.240], ["M7", 35.480, 97.240], ["M7", 35.480, 117.240],
+  ["M7", 35.480, 137.240], ["M7", 35.480, 157.240], ["M7", 35.480, 177.240], ["M7", 40.880, 17.240],
+  ["M7", 40.880, 37.240], ["M7", 40.880, 57.240], ["M7", 40.880, 77.240], ["M7", 40.880, 97.240],
+  ["M7", 40.880, 117.240], ["M7", 40.880, 137.240], ["M7", 40.880, 157.240], ["M7", 40.880, 177.240],
   ["M7", 46.280, 17.240], ["M7", 46.280, 37.240], ["M7", 46.280, 57.240], ["M7", 46.280, 77.240],
   ["M7", 46.280, 97.240], ["M7", 46.280, 117.240], ["M7", 46.280, 137.240], ["M7", 46.280, 157.240],
-  ["M7", 46.280, 177.240], ["M7", 57.080, 17.240], ["M7", 57.080, 37.240], ["M7", 57.080, 57.240],
-  ["M7", 57.080, 77.240], ["M7", 57.080, 97.240], ["M7", 57.080, 117.240], ["M7", 57.080, 137.240],
-  ["M7", 57.080, 157.240], ["M7", 57.080, 177.240], ["M7", 67.880, 17.240], ["M7", 67.880, 37.240],
-  ["M7", 67.880, 57.240], ["M7", 67.880, 77.240], ["M7", 67.880, 97.240], ["M7", 67.880, 117.240],
-  ["M7", 67.880, 137.240], ["M7", 67.880, 157.240], ["M7", 67.880, 177.240], ["M7", 78.680, 17.240],
-  ["M7", 78.680, 37.240], ["M7", 78.680, 57.240], ["M7", 78.680, 77.240], ["M7", 78.680, 97.240],
-  ["M7", 78.680, 117.240], ["M7", 78.680, 137.240], ["M7", 78.680, 157.240], ["M7", 78.680, 177.240],
+  ["M7", 46.280, 177.240], ["M7", 51.680, 17.240], ["M7", 51.680, 37.240], ["M7", 51.680, 57.240],
+  ["M7", 51.680, 77.240], ["M7", 51.680, 97.240], ["M7", 51.680, 117.240], ["M7", 51.680, 137.240],
+  ["M7", 51.680, 157.240], ["M7", 51.680, 177.240], ["M7", 57.080, 17.240], ["M7", 57.080, 37.240],
+  ["M7", 57.080, 57.240], ["M7", 57.080, 77.240], ["M7", 57.080, 97.240], ["M7", 57.080, 117.240],
+  ["M7", 57.080, 137.240], ["M7", 57.080, 157.240], ["M7", 57.080, 177.240], ["M7", 62.480, 17.240],
+  ["M7", 62.480, 37.240], ["M7", 62.480, 57.240], ["M7", 62.480, 77.240], ["M7", 62.480, 97.240],
+  ["M7", 62.480, 117.240], ["M7", 62.480, 137.240], ["M7", 62.480, 157.240], ["M7", 62.480, 177.240],
+  ["M7", 67.880, 17.240], ["M7", 67.880, 37.240], ["M7", 67.880, 57.240], ["M7", 67.880, 77.240],
+  ["M7", 67.880, 97.240], ["M7", 67.880, 117.240], ["M7", 67.880, 137.240], ["M7", 67.880, 157.240],
+  ["M7", 67.880, 177.240], ["M7", 73.280, 17.240], ["M7", 73.280, 37.240], ["M7", 73.280, 57.240],
+  ["M7", 73.280, 77.240], ["M7", 73.280, 97.240], ["M7", 73.280, 117.240], ["M7", 73.280, 137.240],
+  ["M7", 73.280, 157.240], ["M7", 73.280, 177.240], ["M7", 78.680, 17.240], ["M7", 78.680, 37.240],
+  ["M7", 78.680, 57.240], ["M7", 78.680, 77.240], ["M7", 78.680, 97.240], ["M7", 78.680, 117.240],
+  ["M7", 78.680, 137.240], ["M7", 78.680, 157.240], ["M7", 78.680, 177.240], ["M7", 84.080, 17.240],
+  ["M7", 84.080, 37.240], ["M7", 84.080, 57.240], ["M7", 84.080, 77.240], ["M7", 84.080, 97.240],
+  ["M7", 84.080, 117.240], ["M7", 84.080, 137.240], ["M7", 84.080, 157.240], ["M7", 84.080, 177.240],
   ["M7", 89.480, 17.240], ["M7", 89.480, 37.240], ["M7", 89.480, 57.240], ["M7", 89.480, 77.240],
   ["M7", 89.480, 97.240], ["M7", 89.480, 117.240], ["M7", 89.480, 137.240], ["M7", 89.480, 157.240],
-  ["M7", 89.480, 177.240], ["M7", 100.280, 17.240], ["M7", 100.280, 37.240], ["M7", 100.280, 57.240],
-  ["M7", 100.280, 77.240], ["M7", 100.280, 97.240], ["M7", 100.280, 117.240], ["M7", 100.280, 137.240],
-  ["M7", 100.280, 157.240], ["M7", 100.280, 177.240], ["M7", 111.080, 17.240], ["M7", 111.080, 37.240],
-  ["M7", 111.080, 57.240], ["M7", 111.080, 77.240], ["M7", 111.080, 97.240], ["M7", 111.080, 117.240],
-  ["M7", 111.080, 137.240], ["M7", 111.080, 157.240], ["M7", 111.080, 177.240], ["M7", 121.880, 17.240],
-  ["M7", 121.880, 37.240], ["M7", 121.880, 57.240], ["M7", 121.880, 77.240], ["M7", 121.880, 97.240],
-  ["M7", 121.880, 117.240], ["M7", 121.880, 137.240], ["M7", 121.880, 157.240], ["M7", 121.880, 177.240],
+  ["M7", 89.480, 177.240], ["M7", 94.880, 17.240], ["M7", 94.880, 37.240], ["M7", 94.880, 57.240],
+  ["M7", 94.880, 77.240], ["M7", 94.880, 97.240], ["M7", 94.880, 117.240], ["M7", 94.880, 137.240],
+  ["M7", 94.880, 157.240], ["M7", 94.880, 177.240], ["M7", 100.280, 17.240], ["M7", 100.280, 37.240],
+  ["M7", 100.280, 57.240], ["M7", 100.280, 77.240], ["M7", 100.280, 97.240], ["M7", 100.280, 117.240],
+  ["M7", 100.280, 137.240], ["M7", 100.280, 157.240], ["M7", 100.280, 177.240], ["M7", 105.680, 17.240],
+  ["M7", 105.680, 37.240], ["M7", 105.680, 57.240], ["M7", 105.680, 77.240], ["M7", 105.680, 97.240],
+  ["M7", 105.680, 117.240], ["M7", 105.680, 137.240], ["M7", 105.680, 157.240], ["M7", 105.680, 177.240],
+  ["M7", 111.080, 17.240], ["M7", 111.080, 37.240], ["M7", 111.080, 57.240], ["M7", 111.080, 77.240],
+  ["M7", 111.080, 97.240], ["M7", 111.080, 117.240], ["M7", 111.080, 137.240], ["M7", 111.080, 157.240],
+  ["M7", 111.080, 177.240], ["M7", 116.480, 17.240], ["M7", 116.480, 37.240], ["M7", 116.480, 57.240],
+  ["M7", 116.480, 77.240], ["M7", 116.480, 97.240], ["M7", 116.480, 117.240], ["M7", 116.480, 137.240],
+  ["M7", 116.480, 157.240], ["M7", 116.480, 177.240], ["M7", 121.880, 17.240], ["M7", 121.880, 37.240],
+  ["M7", 121.880, 57.240], ["M7", 121.880, 77.240], ["M7", 121.880, 97.240], ["M7", 121.880, 117.240],
+  ["M7", 121.880, 137.240], ["M7", 121.880, 157.240], ["M7", 121.880, 177.240], ["M7", 127.280, 17.240],
+  ["M7", 127.280, 37.240], ["M7", 127.280, 57.240], ["M7", 127.280, 77.240], ["M7", 127.280, 97.240],
+  ["M7", 127.280, 117.240], ["M7", 127.280, 137.240], ["M7", 127.280, 157.240], ["M7", 127.280, 177.240],
   ["M7", 132.680, 17.240], ["M7", 132.680, 37.240], ["M7", 132.680, 57.240], ["M7", 132.680, 77.240],
   ["M7", 132.680, 97.240], ["M7", 132.680, 117.240], ["M7", 132.680, 137.240], ["M7", 132.680, 157.240],
-  ["M7", 132.680, 177.240], ["M7", 143.480, 17.240], ["M7", 143.480, 37.240], ["M7", 143.480, 57.240],
-  ["M7", 143.480, 77.240], ["M7", 143.480, 97.240], ["M7", 143.480, 117.240], ["M7", 143.480, 137.240],
-  ["M7", 143.480, 157.240], ["M7", 143.480, 177.240], ["M7", 154.280, 17.240], ["M7", 154.280, 37.240],
-  ["M7", 154.280, 57.240], ["M7", 154.280, 77.240], ["M7", 154.280, 97.240], ["M7", 154.280, 117.240],
-  ["M7", 154.280, 137.240], ["M7", 154.280, 157.240], ["M7", 154.280, 177.240], ["M7", 165.080, 17.240],
-  ["M7", 165.080, 37.240], ["M7", 165.080, 57.240], ["M7", 165.080, 77.240], ["M7", 165.080, 97.240],
-  ["M7", 165.080, 117.240], ["M7", 165.080, 137.240], ["M7", 165.080, 157.240], ["M7", 165.080, 177.240],
+  ["M7", 132.680, 177.240], ["M7", 138.080, 17.240], ["M7", 138.080, 37.240], ["M7", 138.080, 57.240],
+  ["M7", 138.080, 77.240], ["M7", 138.080, 97.240], ["M7", 138.080, 117.240], ["M7", 138.080, 137.240],
+  ["M7", 138.080, 157.240], ["M7", 138.080, 177.240], ["M7", 143.480, 17.240], ["M7", 143.480, 37.240],
+  ["M7", 143.480, 57.240], ["M7", 143.480, 77.240], ["M7", 143.480, 97.240], ["M7", 143.480, 117.240],
+  ["M7", 143.480, 137.240], ["M7", 143.480, 157.240], ["M7", 143.480, 177.240], ["M7", 148.880, 17.240],
+  ["M7", 148.880, 37.240], ["M7", 148.880, 57.240], ["M7", 148.880, 77.240], ["M7", 148.880, 97.240],
+  ["M7", 148.880, 117.240], ["M7", 148.880, 137.240], ["M7", 148.880, 157.240], ["M7", 148.880, 177.240],
+  ["M7", 154.280, 17.240], ["M7", 154.280, 37.240], ["M7", 154.280, 57.240], ["M7", 154.280, 77.240],
+  ["M7", 154.280, 97.240], ["M7", 154.280, 117.240], ["M7", 154.280, 137.240], ["M7", 154.280, 157.240],
+  ["M7", 154.280, 177.240], ["M7", 159.680, 17.240], ["M7", 159.680, 37.240], ["M7", 159.680, 57.240],
+  ["M7", 159.680, 77.240], ["M7", 159.680, 97.240], ["M7", 159.680, 117.240], ["M7", 159.680, 137.240],
+  ["M7", 159.680, 157.240], ["M7", 159.680, 177.240], ["M7", 165.080, 17.240], ["M7", 165.080, 37.240],
+  ["M7", 165.080, 57.240], ["M7", 165.080, 77.240], ["M7", 165.080, 97.240], ["M7", 165.080, 117.240],
+  ["M7", 165.080, 137.240], ["M7", 165.080, 157.240], ["M7", 165.080, 177.240], ["M7", 170.480, 17.240],
+  ["M7", 170.480, 37.240], ["M7", 170.480, 57.240], ["M7", 170.480, 77.240], ["M7", 170.480, 97.240],
+  ["M7", 170.480, 117.240], ["M7", 170.480, 137.240], ["M7", 170.480, 157.240], ["M7", 170.480, 177.240],
   ["M7", 175.880, 17.240], ["M7", 175.880, 37.240], ["M7", 175.880, 57.240], ["M7", 175.880, 77.240],
   ["M7", 175.880, 97.240], ["M7", 175.880, 117.240], ["M7", 175.880, 137.240], ["M7", 175.880, 157.240],
-  ["M7", 175.880, 177.240], ["M7", 186.680, 17.240], ["M7", 186.680, 37.240], ["M7", 186.680, 57.240],
-  ["M7", 186.680, 77.240], ["M7", 186.680, 97.240], ["M7", 186.680, 117.240], ["M7", 186.680, 137.240],
-  ["M7", 186.680, 157.240], ["M7", 186.680, 177.240], ["M7", 197.480, 17.240], ["M7", 197.480, 37.240],
-  ["M7", 197.480, 57.240], ["M7", 197.480, 77.240], ["M7", 197.480, 97.240], ["M7", 197.480, 117.240],
-  ["M7", 197.480, 137.240], ["M7", 197.480, 157.240], ["M7", 197.480, 177.240], ["M7", 208.280, 17.240],
-  ["M7", 208.280, 37.240], ["M7", 208.280, 57.240], ["M7", 208.280, 77.240], ["M7", 208.280, 97.240],
-  ["M7", 208.280, 117.240], ["M7", 208.280, 137.240], ["M7", 208.280, 157.240], ["M7", 208.280, 177.240],
+  ["M7", 175.880, 177.240], ["M7", 181.280, 17.240], ["M7", 181.280, 37.240], ["M7", 181.280, 57.240],
+  ["M7", 181.280, 77.240], ["M7", 181.280, 97.240], ["M7", 181.280, 117.240], ["M7", 181.280, 137.240],
+  ["M7", 181.280, 157.240], ["M7", 181.280, 177.240], ["M7", 186.680, 17.240], ["M7", 186.680, 37.240],
+  ["M7", 186.680, 57.240], ["M7", 186.680, 77.240], ["M7", 186.680, 97.240], ["M7", 186.680, 117.240],
+  ["M7", 186.680, 137.240], ["M7", 186.680, 157.240], ["M7", 186.680, 177.240], ["M7", 192.080, 17.240],
+  ["M7", 192.080, 37.240], ["M7", 192.080, 57.240], ["M7", 192.080, 77.240], ["M7", 192.080, 97.240],
+  ["M7", 192.080, 117.240], ["M7", 192.080, 137.240], ["M7", 192.080, 157.240], ["M7", 192.080, 177.240],
+  ["M7", 197.480, 17.240], ["M7", 197.480, 37.240], ["M7", 197.480, 57.240], ["M7", 197.480, 77.240],
+  ["M7", 197.480, 97.240], ["M7", 197.480, 117.240], ["M7", 197.480, 137.240], ["M7", 197.480, 157.240],
+  ["M7", 197.480, 177.240], ["M7", 202.880, 17.240], ["M7", 202.880, 37.240], ["M7", 202.880, 57.240],
+  ["M7", 202.880, 77.240], ["M7", 202.880, 97.240], ["M7", 202.880, 117.240], ["M7", 202.880, 137.240],
+  ["M7", 202.880, 157.240], ["M7", 202.880, 177.240], ["M7", 208.280, 17.240], ["M7", 208.280, 37.240],
+  ["M7", 208.280, 57.240], ["M7", 208.280, 77.240], ["M7", 208.280, 97.240], ["M7", 208.280, 117.240],
+  ["M7", 208.280, 137.240], ["M7", 208.280, 157.240], ["M7", 208.280, 177.240], ["M7", 213.680, 17.240],
+  ["M7", 213.680, 37.240], ["M7", 213.680, 57.240], ["M7", 213.680, 77.240], ["M7", 213.680, 97.240],
+  ["M7", 213.680, 117.240], ["M7", 213.680, 137.240], ["M7", 213.680, 157.240], ["M7", 213.680, 177.240],
   ["M7", 219.080, 17.240], ["M7", 219.080, 37.240], ["M7", 219.080, 57.240], ["M7", 219.080, 77.240],
   ["M7", 219.080, 97.240], ["M7", 219.080, 117.240], ["M7", 219.080, 137.240], ["M7", 219.080, 157.240],
-  ["M7", 219.080, 177.240], ["M7", 229.880, 17.240], ["M7", 229.880, 37.240], ["M7", 229.880, 57.240],
-  ["M7", 229.880, 77.240], ["M7", 229.880, 97.240], ["M7", 229.880, 117.240], ["M7", 229.880, 137.240],
-  ["M7", 229.880, 157.240], ["M7", 229.880, 177.240], ["M7", 240.680, 17.240], ["M7", 240.680, 37.240],
-  ["M7", 240.680, 57.240], ["M7", 240.680, 77.240], ["M7", 240.680, 97.240], ["M7", 240.680, 117.240],
-  ["M7", 240.680, 137.240], ["M7", 240.680, 157.240], ["M7", 240.680, 177.240], ["M7", 251.480, 17.240],
-  ["M7", 251.480, 37.240], ["M7", 251.480, 57.240], ["M7", 251.480, 77.240], ["M7", 251.480, 97.240],
-  ["M7", 251.480, 117.240], ["M7", 251.480, 137.240], ["M7", 251.480, 157.240], ["M7", 251.480, 177.240],
+  ["M7", 219.080, 177.240], ["M7", 224.480, 17.240], ["M7", 224.480, 37.240], ["M7", 224.480, 57.240],
+  ["M7", 224.480, 77.240], ["M7", 224.480, 97.240], ["M7", 224.480, 117.240], ["M7", 224.480, 137.240],
+  ["M7", 224.480, 157.240], ["M7", 224.480, 177.240], ["M7", 229.880, 17.240], ["M7", 229.880, 37.240],
+  ["M7", 229.880, 57.240], ["M7", 229.880, 77.240], ["M7", 229.880, 97.240], ["M7", 229.880, 117.240],
+  ["M7", 229.880, 137.240], ["M7", 229.880, 157.240], ["M7", 229.880, 177.240], ["M7", 235.280, 17.240],
+  ["M7", 235.280, 37.240], ["M7", 235.280, 57.240], ["M7", 235.280, 77.240], ["M7", 235.280, 97.240],
+  ["M7", 235.280, 117.240], ["M7", 235.280, 137.240], ["M7", 235.280, 157.240], ["M7", 235.280, 177.240],
+  ["M7", 240.680, 17.240], ["M7", 240.680, 37.240], ["M7", 240.680, 57.240], ["M7", 240.680, 77.240],
+  ["M7", 240.680, 97.240], ["M7", 240.680, 117.240], ["M7", 240.680, 137.240], ["M7", 240.680, 157.240],
+  ["M7", 240.680, 177.240], ["M7", 246.080, 17.240], ["M7", 246.080, 37.240], ["M7", 246.080, 57.240],
+  ["M7", 246.080, 77.240], ["M7", 246.080, 97.240], ["M7", 246.080, 117.240], ["M7", 246.080, 137.240],
+  ["M7", 246.080, 157.240], ["M7", 246.080, 177.240], ["M7", 251.480, 17.240], ["M7", 251.480, 37.240],
+  ["M7", 251.480, 57.240], ["M7", 251.480, 77.240], ["M7", 251.480, 97.240], ["M7", 251.480, 117.240],
+  ["M7", 251.480, 137.240], ["M7", 251.480, 157.240], ["M7", 251.480, 177.240], ["M7", 256.880, 17.240],
+  ["M7", 256.880, 37.240], ["M7", 256.880, 57.240], ["M7", 256.880, 77.240], ["M7", 256.880, 97.240],
+  ["M7", 256.880, 117.240], ["M7", 256.880, 137.240], ["M7", 256.880, 157.240], ["M7", 256.880, 177.240],
   ["M7", 262.280, 17.240], ["M7", 262.280, 37.240], ["M7", 262.280, 57.240], ["M7", 262.280, 77.240],
   ["M7", 262.280, 97.240], ["M7", 262.280, 117.240], ["M7", 262.280, 137.240], ["M7", 262.280, 157.240],
-  ["M7", 262.280, 177.240], ["M7", 273.080, 17.240], ["M7", 273.080, 37.240], ["M7", 273.080, 57.240],
-  ["M7", 273.080, 77.240], ["M7", 273.080, 97.240], ["M7", 273.080, 117.240], ["M7", 273.080, 137.240],
-  ["M7", 273.080, 157.240], ["M7", 273.080, 177.240], ["M7", 283.880, 17.240], ["M7", 283.880, 37.240],
-  ["M7", 283.880, 57.240], ["M7", 283.880, 77.240], ["M7", 283.880, 97.240], ["M7", 283.880, 117.240],
-  ["M7", 283.880, 137.240], ["M7", 283.880, 157.240], ["M7", 283.880, 177.240], ["M7", 294.680, 17.240],
-  ["M7", 294.680, 37.240], ["M7", 294.680, 57.240], ["M7", 294.680, 77.240], ["M7", 294.680, 97.240],
-  ["M7", 294.680, 117.240], ["M7", 294.680, 137.240], ["M7", 294.680, 157.240], ["M7", 294.680, 177.240],
+  ["M7", 262.280, 177.240], ["M7", 267.680, 17.240], ["M7", 267.680, 37.240], ["M7", 267.680, 57.240],
+  ["M7", 267.680, 77.240], ["M7", 267.680, 97.240], ["M7", 267.680, 117.240], ["M7", 267.680, 137.240],
+  ["M7", 267.680, 157.240], ["M7", 267.680, 177.240], ["M7", 273.080, 17.240], ["M7", 273.080, 37.240],
+  ["M7", 273.080, 57.240], ["M7", 273.080, 77.240], ["M7", 273.080, 97.240], ["M7", 273.080, 117.240],
+  ["M7", 273.080, 137.240], ["M7", 273.080, 157.240], ["M7", 273.080, 177.240], ["M7", 278.480, 17.240],
+  ["M7", 278.480, 37.240], ["M7", 278.480, 57.240], ["M7", 278.480, 77.240], ["M7", 278.480, 97.240],
+  ["M7", 278.480, 117.240], ["M7", 278.480, 137.240], ["M7", 278.480, 157.240], ["M7", 278.480, 177.240],
+  ["M7", 283.880, 17.240], ["M7", 283.880, 37.240], ["M7", 283.880, 57.240], ["M7", 283.880, 77.240],
+  ["M7", 283.880, 97.240], ["M7", 283.880, 117.240], ["M7", 283.880, 137.240], ["M7", 283.880, 157.240],
+  ["M7", 283.880, 177.240], ["M7", 289.280, 17.240], ["M7", 289.280, 37.240], ["M7", 289.280, 57.240],
+  ["M7", 289.280, 77.240], ["M7", 289.280, 97.240], ["M7", 289.280, 117.240], ["M7", 289.280, 137.240],
+  ["M7", 289.280, 157.240], ["M7", 289.280, 177.240], ["M7", 294.680, 17.240], ["M7", 294.680, 37.240],
+  ["M7", 294.680, 57.240], ["M7", 294.680, 77.240], ["M7", 294.680, 97.240], ["M7", 294.680, 117.240],
+  ["M7", 294.680, 137.240], ["M7", 294.680, 157.240], ["M7", 294.680, 177.240], ["M7", 300.080, 17.240],
+  ["M7", 300.080, 37.240], ["M7", 300.080, 57.240], ["M7", 300.080, 77.240], ["M7", 300.080, 97.240],
+  ["M7", 300.080, 117.240], ["M7", 300.080, 137.240], ["M7", 300.080, 157.240], ["M7", 300.080, 177.240],
   ["M7", 305.480, 17.240], ["M7", 305.480, 37.240], ["M7", 305.480, 57.240], ["M7", 305.480, 77.240],
   ["M7", 305.480, 97.240], ["M7", 305.480, 117.240], ["M7", 305.480, 137.240], ["M7", 305.480, 157.240],
-  ["M7", 305.480, 177.240], ["M7", 316.280, 17.240], ["M7", 316.280, 37.240], ["M7", 316.280, 57.240],
-  ["M7", 316.280, 77.240], ["M7", 316.280, 97.240], ["M7", 316.280, 117.240], ["M7", 316.280, 137.240],
-  ["M7", 316.280, 157.240], ["M7", 316.280, 177.240], ["M7", 327.080, 17.240], ["M7", 327.080, 37.240],
-  ["M7", 327.080, 57.240], ["M7", 327.080, 77.240], ["M7", 327.080, 97.240], ["M7", 327.080, 117.240],
-  ["M7", 327.080, 137.240], ["M7", 327.080, 157.240], ["M7", 327.080, 177.240], ["M7", 337.880, 17.240],
-  ["M7", 337.880, 37.240], ["M7", 337.880, 57.240], ["M7", 337.880, 77.240], ["M7", 337.880, 97.240],
-  ["M7", 337.880, 117.240], ["M7", 337.880, 137.240], ["M7", 337.880, 157.240], ["M7", 337.880, 177.240],
+  ["M7", 305.480, 177.240], ["M7", 310.880, 17.240], ["M7", 310.880, 37.240], ["M7", 310.880, 57.240],
+  ["M7", 310.880, 77.240], ["M7", 310.880, 97.240], ["M7", 310.880, 117.240], ["M7", 310.880, 137.240],
+  ["M7", 310.880, 157.240], ["M7", 310.880, 177.240], ["M7", 316.280, 17.240], ["M7", 316.280, 37.240],
+  ["M7", 316.280, 57.240], ["M7", 316.280, 77.240], ["M7", 316.280, 97.240], ["M7", 316.280, 117.240],
+  ["M7", 316.280, 137.240], ["M7", 316.280, 157.240], ["M7", 316.280, 177.240], ["M7", 321.680, 17.240],
+  ["M7", 321.680, 37.240], ["M7", 321.680, 57.240], ["M7", 321.680, 77.240], ["M7", 321.680, 97.240],
+  ["M7", 321.680, 117.240], ["M7", 321.680, 137.240], ["M7", 321.680, 157.240], ["M7", 321.680, 177.240],
+  ["M7", 327.080, 17.240], ["M7", 327.080, 37.240], ["M7", 327.080, 57.240], ["M7", 327.080, 77.240],
+  ["M7", 327.080, 97.240], ["M7", 327.080, 117.240], ["M7", 327.080, 137.240], ["M7", 327.080, 157.240],
+  ["M7", 327.080, 177.240], ["M7", 332.480, 17.240], ["M7", 332.480, 37.240], ["M7", 332.480, 57.240],
+  ["M7", 332.480, 77.240], ["M7", 332.480, 97.240], ["M7", 332.480, 117.240], ["M7", 332.480, 137.240],
+  ["M7", 332.480, 157.240], ["M7", 332.480, 177.240], ["M7", 337.880, 17.240], ["M7", 337.880, 37.240],
+  ["M7", 337.880, 57.240], ["M7", 337.880, 77.240], ["M7", 337.880, 97.240], ["M7", 337.880, 117.240],
+  ["M7", 337.880, 137.240], ["M7", 337.880, 157.240], ["M7", 337.880, 177.240], ["M7", 343.280, 17.240],
+  ["M7", 343.280, 37.240], ["M7", 343.280, 57.240], ["M7", 343.280, 77.240], ["M7", 343.280, 97.240],
+  ["M7", 343.280, 117.240], ["M7", 343.280, 137.240], ["M7", 343.280, 157.240], ["M7", 343.280, 177.240],
   ["M7", 348.680, 17.240], ["M7", 348.680, 37.240], ["M7", 348.680, 57.240], ["M7", 348.680, 77.240],
   ["M7", 348.680, 97.240], ["M7", 348.680, 117.240], ["M7", 348.680, 137.240], ["M7", 348.680, 157.240],
-  ["M7", 348.680, 177.240], ["M7", 359.480, 17.240], ["M7", 359.480, 37.240], ["M7", 359.480, 57.240],
-  ["M7", 359.480, 77.240], ["M7", 359.480, 97.240], ["M7", 359.480, 117.240], ["M7", 359.480, 137.240],
-  ["M7", 359.480, 157.240], ["M7", 359.480, 177.240], ["M7", 370.280, 17.240], ["M7", 370.280, 37.240],
-  ["M7", 370.280, 57.240], ["M7", 370.280, 77.240], ["M7", 370.280, 97.240], ["M7", 370.280, 117.240],
-  ["M7", 370.280, 137.240], ["M7", 370.280, 157.240], ["M7", 370.280, 177.240], ["M7", 381.080, 17.240],
-  ["M7", 381.080, 37.240], ["M7", 381.080, 57.240], ["M7", 381.080, 77.240], ["M7", 381.080, 97.240],
-  ["M7", 381.080, 117.240], ["M7", 381.080, 137.240], ["M7", 381.080, 157.240], ["M7", 381.080, 177.240],
+  ["M7", 348.680, 177.240], ["M7", 354.080, 17.240], ["M7", 354.080, 37.240], ["M7", 354.080, 57.240],
+  ["M7", 354.080, 77.240], ["M7", 354.080, 97.240], ["M7", 354.080, 117.240], ["M7", 354.080, 137.240],
+  ["M7", 354.080, 157.240], ["M7", 354.080, 177.240], ["M7", 359.480, 17.240], ["M7", 359.480, 37.240],
+  ["M7", 359.480, 57.240], ["M7", 359.480, 77.240], ["M7", 359.480, 97.240], ["M7", 359.480, 117.240],
+  ["M7", 359.480, 137.240], ["M7", 359.480, 157.240], ["M7", 359.480, 177.240], ["M7", 364.880, 17.240],
+  ["M7", 364.880, 37.240], ["M7", 364.880, 57.240], ["M7", 364.880, 77.240], ["M7", 364.880, 97.240],
+  ["M7", 364.880, 117.240], ["M7", 364.880, 137.240], ["M7", 364.880, 157.240], ["M7", 364.880, 177.240],
+  ["M7", 370.280, 17.240], ["M7", 370.280, 37.240], ["M7", 370.280, 57.240], ["M7", 370.280, 77.240],
+  ["M7", 370.280, 97.240], ["M7", 370.280, 117.240], ["M7", 370.280, 137.240], ["M7", 370.280, 157.240],
+  ["M7", 370.280, 177.240], ["M7", 375.680, 17.240], ["M7", 375.680, 37.240], ["M7", 375.680, 57.240],
+  ["M7", 375.680, 77.240], ["M7", 375.680, 97.240], ["M7", 375.680, 117.240], ["M7", 375.680, 137.240],
+  ["M7", 375.680, 157.240], ["M7", 375.680, 177.240], ["M7", 381.080, 17.240], ["M7", 381.080, 37.240],
+  ["M7", 381.080, 57.240], ["M7", 381.080, 77.240], ["M7", 381.080, 97.240], ["M7", 381.080, 117.240],
+  ["M7", 381.080, 137.240], ["M7", 381.080, 157.240], ["M7", 381.080, 177.240], ["M7", 386.480, 17.240],
+  ["M7", 386.480, 37.240], ["M7", 386.480, 57.240], ["M7", 386.480, 77.240], ["M7", 386.480, 97.240],
+  ["M7", 386.480, 117.240], ["M7", 386.480, 137.240], ["M7", 386.480, 157.240], ["M7", 386.480, 177.240],
 ]
 
 # UNREAD INPUTS

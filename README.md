@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
-![South-strip revision after detailed route of c6392b7: the strip's long runs on M6 and M7 over partition 0](runs/images/rhe_top_strip_route.png)
+![South-strip revision after its ECO round of 4ca347c: the strip's long runs on M6 and M7 over partition 0](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
@@ -21,12 +21,14 @@ SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
 stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
 run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
-The south-strip revision now routes: with half of M2 and M4 held back in
-the narrowed strip at global route, detailed route ended with no marker
-after 13 iterations (`runs/strip_third.rst`). Its final stage misses setup
-by 61.8 ps on the slice gates' enables, and its ECO round stops at the
-removal of a chain of three enable buffers, so it has no sign-off run. It is
-not signed off, and release 1.0 is not tagged.
+The south-strip revision now runs through its ECO round and a full
+sign-off run (`runs/strip_fourth.rst`, commit `4ca347c`), which ends
+SIGNOFF FAIL: setup -42.5 ps at SS, hold -22.3 ps at FF, clock slew
+116.9 ps at TT, 46 data pins over the slew limit and 2.075% VDD drop. Its
+pins, logic and equivalence with the RTL pass. Every miss comes from the
+frame array's spread along the narrowed strip and is listed in
+`signoff/pending`. The revision is not signed off, its hand-off views are
+not built, and release 1.0 is not tagged.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
 partition's database are frozen at commit `a474fc3`. The top's netlist is
@@ -73,7 +75,9 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | detailed route with no marker after 13 iterations; final stage -61.8 ps setup (slice gate enables), -48.8 ps hold by the flow's report; ECO round stops (GRT-0703): not signed off | `make rhe_top_strip-final`, `c6392b7` |
+| strip revision | signed off with the same limits | SIGNOFF FAIL: setup -42.5 ps at SS (60 endpoints, TNS -899 ps), hold -22.3 ps at FF, clock slew 116.9 ps at TT, IR 2.075% VDD and 1.82% VSS; port skew 45.6 ps; 0 DRC markers; die 72,272 um2; 253.4 mW; idle 5.8% | strip sign-off, `4ca347c` |
+| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, kept edges unchanged) | `make strip-pins`, `4ca347c` |
+| equivalence with the RTL | both top netlists | pass: the `rtl` check of each revision's sign-off run proves every output, register, clock, reset and macro input of its final netlist equal to the RTL, and `equiv` proves the same against the frozen synthesized netlist | top and strip sign-off |
 
 ## Build and test
 
@@ -130,18 +134,19 @@ output; point it at a cache folder with a link if you like.
   and spreads them along the edge to 40% fill (`runs/strip_second.rst`), and
   its detailed route stalled in the strip. The third holds back half of M2
   and M4 in the strip at global route and routes with no marker
-  (`runs/strip_third.rst`). Two misses remain:
-  - The slice gates' enables miss setup by 34.2 ps at global route and
-    61.8 ps in the final report, against 5.8 and 11.2 ps in the top. The
-    gates' clocks arrive 30 ps earlier than in the top, because their gated
-    trees grew.
-  - The ECO round passes its list of enable buffers to `remove_buffers` as
-    one argument, which matches no instance once it holds more than one
-    (three here), and a chain of them removed inside the incremental global
-    route stops it (GRT-0703). A trial that removes them before that route
-    got through, but changed the top's ECO route, so it is not committed.
-  Its sign-off, own checks, pin comparison, equivalence and hand-off views
-  have not run on it, and release 1.0 is not tagged.
+  (`runs/strip_third.rst`). The fourth aligns the slice gates' clocks in
+  its own tree hook, and its ECO round takes eight hold rounds and routes
+  every net globally again (`runs/strip_fourth.rst`). Its sign-off run
+  fails on setup, hold, clock and data slew and VDD drop, all on or beside
+  the frame array, whose cells are spread along the narrowed strip; the
+  own port-skew check fails by one register (54.8 ps) and flat timing with
+  the sign-off misses. The next attempt is a denser press of the array.
+  The revision's levels check read the partition's `--release` run of the
+  same session and failed on its `tool:` row. Its hand-off views are not
+  built, and release 1.0 is not tagged.
+- `signoff run --release` was run on the partition and the first outline:
+  both end SIGNOFF FAIL, the partition on its `tool:` row (ir) and the top
+  on its levels check, which reads the partition's verdict.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
@@ -171,4 +176,4 @@ output; point it at a cache folder with a link if you like.
   `773bd25` and `244b364`) are built: GDS, LEF, Liberty and SPEF at SS, TT
   and FF, the netlist and an SDC for each mode. Each SDC, read back with
   only the views, gives the writing session's worst slack at every corner.
-  The strip revision's views are not built.
+  The strip revision's views are not built (see the strip revision above).
