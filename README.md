@@ -24,7 +24,8 @@ run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 The south-strip revision now runs through its ECO round and a full
 sign-off run (`runs/strip_fourth.rst`, commit `4ca347c`), which ends
 SIGNOFF FAIL: setup -42.5 ps at SS, hold -22.3 ps at FF, clock slew
-116.9 ps at TT, 46 data pins over the slew limit and 2.075% VDD drop. Its
+116.9 ps at TT, data pins over the slew limit (12 at SS, 34 at FF) and
+2.075% VDD drop. Its
 pins, logic and equivalence with the RTL pass. Every miss comes from the
 frame array's spread along the narrowed strip and is listed in
 `signoff/pending`. The revision is not signed off, its hand-off views are
@@ -37,7 +38,9 @@ the setup miss of the sign-off run at `4c2d0f9`), and the partition's
 database is the ECO'd one rebuilt at `773bd25`. Neither has changed since.
 The top's layout was rebuilt from its tree at `47a234e` on that netlist, its
 ECO round changed at `244b364`, and the strip revision starts from that
-layout. The RTL changed last at
+layout. The ECO script gained options for the revision at `9952692` and
+`4ca347c`; without them the top's round rebuilt its database, DEF and
+netlist byte for byte. The RTL changed last at
 `b777252`.
 
 ## Targets and results
