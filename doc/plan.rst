@@ -526,7 +526,8 @@ Kept, moved and redone
        there, clock tree, route and ECO again
    * - taps and power grid
      - removed and made again on the new outline by the top's own tap and
-       grid scripts
+       grid scripts, with the horizontal straps (M6) on the first outline's
+       lattice
    * - placement blockages
      - cut to the new core, so the south strip's blockage covers y 7.02 to
        14.00 um
@@ -579,11 +580,17 @@ total         15,640  13,348    3,135 +      26.7%  31.3%
   order from the edge (y scaled by 6.98 / 12.92 = 0.540). Pressed alone, the
   frame array filled 75 to 83% of its rows and the tree's buffers could not
   be legalized among it (DPL-0036). The strip's cells are therefore also
-  spread along the edge, in their order, by a map that evens out the cell
-  area per um of strip and caps the densest part at 40% of the rows
-  (``STRIP_PRESS_DENSITY``), the array's fill in the first outline. The
-  array then takes x 40 to 300 um, at 36 to 39% of the rows after
-  placement and 40 to 52% after the tree and global route's repair.
+  spread along the edge, in their order, so that no stretch of it holds more
+  than ``STRIP_PRESS_DENSITY`` of its rows. Each cell takes a length of edge
+  in proportion to its area, and runs of cells that would overlap are merged
+  and centred on their frozen places (a one-row legalization in the manner
+  of Abacus), so cells move along the edge only as far as they must.
+* The first four runs held the strip at 40% with a map that spread its cells
+  over the whole edge by cumulative area. The array then ran from x 70 to
+  261 um (10th to 90th percentile, median 161 um), and its read into the
+  link ports missed setup by up to 75 ps after routing. From the fifth run
+  the strip is held at 50% by the centred spreading: x 40 to 165 um, median
+  99 um, nearer the dispatcher and link ports in the west channel.
 * Global placement then runs in its incremental mode from those places.
 * The AHB-Lite slave itself sits in the east strip beside the catalog SRAMs
   (x 353 to 374 um). On its side of the south strip lie the buffers of the
@@ -607,9 +614,9 @@ um in the strip at 90% or more after the tree, and setup at global route. If
 the strip's bins overfill, the first remedy is a lower strip density, at the
 price of a longer spread.
 
-Spread to 40% along the edge, the array runs about twice as far in x as in
-the first outline, in half the rows, so its horizontal wiring needs about
-four times the share of the strip's M2 and M4 tracks. With the full track
+Spread along the edge, the array runs further in x than in the first
+outline (1.4 times at 50%, twice at 40%), in half the rows, so its
+horizontal wiring needs a larger share of the strip's M2 and M4 tracks. With the full track
 count given to the global router, detailed route stalled there. The
 revision's global route therefore holds back half of the M2 and M4 tracks
 inside the south strip (``STRIP_ROUTING_ADJUSTMENT``), so that the longer
@@ -629,11 +636,14 @@ stage      input                          runs                             threa
 =========  =============================  ===============================  =======
 floorplan  the frozen top's ECO'd routed  the strip script: outline,       4
            database                       rows, tracks, pins, buffers,
-                                          taps, grid
+                                          taps, grid on the first
+                                          outline's lattice
 place      the revision's floorplan       global and detailed placement    4
-cts        placement                      the top's tree hooks, and the    4
-                                          slice gates' clocks aligned
-                                          ahead of the repair
+cts        placement                      the top's tree hooks, the        4
+                                          frame array's wide gated leaves
+                                          cut, and the slice gates'
+                                          clocks aligned ahead of the
+                                          repair
 route      tree                           the top's route settings, half   8
                                           of M2 and M4 held back in the
                                           strip
@@ -652,6 +662,23 @@ within 10 ps, and after the top's repair it removes the buffers that the
 repair left on the enables' paths. The ECO round routes every net globally
 again with the revision's own route settings, because its incremental
 global route did not end after the round had changed some 1,900 cells.
+
+The grid is built by the top's own script, whose strap offsets count from
+the core's edge. The edge rose by 5.94 um, which is no multiple of the M6
+pitch (5.4 um), so the M6 straps came out 0.54 um higher over every
+partition than in the first outline, and every join with a partition's M5
+pins moved with them. The fourth run read 2.075% of static drop on VDD at
+partition 0, against 1.85% in the first outline at the same point. The strip
+script therefore takes each horizontal strap's offset back by the strip's
+height, modulo its pitch, so the grid keeps the first outline's lattice as
+the rows and tracks do.
+
+Behind each frame array entry's clock gate the tree has a root and two leaf
+BUFx6f. Spread along the narrowed strip, one leaf net of the fourth run
+spanned 144 um, and 109 register clock pins slewed over 60 ps at TT. The
+revision's tree hook cuts every gated leaf net whose registers span more
+than 60 um into parts of at most 60 um, each with its own BUFx6f from the
+net above, as the top's hook does for the ungated registers' leaves.
 
 The revision is signed off with the top's limits, modes and macros. Its
 frozen check compares it with the frozen top: logic and pin order are kept,

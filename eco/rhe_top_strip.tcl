@@ -135,36 +135,72 @@ foreach inst [$block getInsts] {
 # The strip's cells are pressed into what is left of it, in the same order
 # from the edge. Pressed alone, the frame array reached 83% of the rows and
 # the tree's buffers could not be legalized among it (DPL-0036). So its
-# cells are also spread along the edge, in their order, until the densest
-# part is at most STRIP_PRESS_DENSITY of the rows, as the array had in the
-# first outline. The weight of plain distance in the map below sets that.
+# cells are also spread along the edge, in their order, until no stretch of
+# it holds more than STRIP_PRESS_DENSITY of its rows. Each cell takes a
+# length of the edge in proportion to its area, and runs of cells that
+# would overlap are merged and centred on their frozen places, so that
+# cells move along the edge as little as they must (a one-row legalization
+# in the manner of Abacus). Spread over the whole edge by cumulative area,
+# the frame array's median moved from x 93 to 153 um, away from the
+# dispatcher and link ports in the west channel that read it.
 set scale_y [expr { double($strip_top - $core_ly) / ($strip_top - [$frozen_core yMin]) }]
 set strip_height [expr { ($strip_top - $core_ly) / double([$block getDbUnitsPerMicron]) }]
-set core_lx [$frozen_core xMin]
-set core_width [expr { [$frozen_core xMax] - $core_lx }]
-set strip_cells [lsort -integer -index 0 $strip_cells]
-set total_area 0.0
-foreach cell $strip_cells {
-  set master [[lindex $cell 1] getMaster]
-  set total_area [expr { $total_area + [$master getWidth] * double([$master getHeight]) }]
-}
 set unit [$block getDbUnitsPerMicron]
-set area_per_length [expr { $total_area / $unit / $unit / ($core_width / double($unit)) }]
-set weight [expr { max(0.0, $::env(STRIP_PRESS_DENSITY) * $strip_height - $area_per_length) * $unit }]
-set span [expr { $total_area + $weight * $core_width }]
-set area_before 0.0
+set core_lx [$frozen_core xMin]
+set core_ux [$frozen_core xMax]
+set strip_cells [lsort -integer -index 0 $strip_cells]
+# A cell's length of the edge, in database units.
+set per_area [expr { 1.0 / ($::env(STRIP_PRESS_DENSITY) * $strip_height * $unit) }]
+set clusters {}
 foreach cell $strip_cells {
   lassign $cell x inst
   set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set new_x [expr { $core_lx + round($core_width * ($area_before + $weight * ($x - $core_lx)) / $span) }]
-  set new_x [expr { min($new_x, [$frozen_core xMax] - [$master getWidth]) }]
-  set new_y [expr { $core_ly + round(($y - [$frozen_core yMin]) * $scale_y) }]
-  $inst setLocation $new_x $new_y
-  set area_before [expr { $area_before + [$master getWidth] * double([$master getHeight]) }]
+  set area [expr { [$master getWidth] * double([$master getHeight]) }]
+  set length [expr { $area * $per_area }]
+  # A cluster: start, length, sum of (frozen x - offset), cell count, cells.
+  lappend clusters [list $x $length [expr { double($x) }] 1 [list [list $inst $x 0.0]]]
+  while { 1 } {
+    set last [lindex $clusters end]
+    lassign $last start length sum count members
+    set start [expr { min(max($sum / $count, $core_lx), $core_ux - $length) }]
+    set clusters [lreplace $clusters end end [list $start $length $sum $count $members]]
+    if { [llength $clusters] < 2 } {
+      break
+    }
+    lassign [lindex $clusters end-1] prev_start prev_length prev_sum prev_count prev_members
+    if { $prev_start + $prev_length <= $start } {
+      break
+    }
+    set moved [lmap member $members {
+      lassign $member member_inst member_x offset
+      list $member_inst $member_x [expr { $offset + $prev_length }]
+    }]
+    set merged [list $prev_start [expr { $prev_length + $length }] \
+      [expr { $prev_sum + $sum - $count * $prev_length }] [expr { $prev_count + $count }] \
+      [concat $prev_members $moved]]
+    set clusters [lreplace $clusters end-1 end $merged]
+  }
 }
-puts [format "Top cells: %d in the strip below y %s, pressed by %.3f in y and spread along the edge (%.2f um2 a um)" \
-  [llength $strip_cells] [microns $strip_top] $scale_y $area_per_length]
+set moved_far 0
+foreach cluster $clusters {
+  lassign $cluster start length sum count members
+  foreach member $members {
+    lassign $member inst x offset
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set new_x [expr { round($start + $offset) }]
+    set new_x [expr { max($core_lx, min($new_x, $core_ux - [$master getWidth])) }]
+    set new_y [expr { $core_ly + round(($y - [$frozen_core yMin]) * $scale_y) }]
+    if { abs($new_x - $x) > 20 * $unit } {
+      incr moved_far
+    }
+    $inst setLocation $new_x $new_y
+  }
+}
+puts [format "Top cells: %d in the strip below y %s, pressed by %.3f in y and spread along the edge in %d runs\
+ (%.2f um2 a um of edge at most); %d moved more than 20 um along it" \
+  [llength $strip_cells] [microns $strip_top] $scale_y [llength $clusters] \
+  [expr { $::env(STRIP_PRESS_DENSITY) * $strip_height }] $moved_far]
 
 # BLOCKAGES
 # Cut to the new core, so the south strip's density holds in what is left
@@ -231,8 +267,36 @@ foreach bterm [$block getBTerms] {
 }
 
 # TAPS AND GRID
+# The grid keeps the first outline's lattice, as the rows and tracks do.
+# pdngen counts a strap's offset from the core's edge, which rose by the
+# strip, so each horizontal strap's offset is taken back by the strip,
+# modulo its pitch. With the offsets as the top's grid script writes them,
+# M6 lay 0.54 um higher over every partition than in the first outline, so
+# every join with a partition's M5 pins moved, and VDD's static drop read
+# 2.075% at partition 0 against 1.85% in the first outline; with the lattice
+# kept, the fourth run's database read 1.86% (a sign-off ir run on a copy
+# whose grid was built again so).
 source $::env(TAPCELL_TCL)
+rename add_pdn_stripe strip_outline_add_pdn_stripe
+proc add_pdn_stripe { args } {
+  set layer [lindex $args [expr { [lsearch -exact $args -layer] + 1 }]]
+  set offset_at [lsearch -exact $args -offset]
+  set pitch_at [lsearch -exact $args -pitch]
+  if { [[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL" && $offset_at >= 0 && $pitch_at >= 0 } {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch [expr { round([lindex $args [expr { $pitch_at + 1 }]] * $dbu) }]
+    set offset [expr { round([lindex $args [expr { $offset_at + 1 }]] * $dbu) }]
+    set kept [expr { (($offset - $::strip_lattice_shift) % $pitch + $pitch) % $pitch }]
+    set args [lreplace $args [expr { $offset_at + 1 }] [expr { $offset_at + 1 }] [expr { $kept / double($dbu) }]]
+    puts "Grid: $layer strap offset [expr { $offset / double($dbu) }] um from the core's edge becomes\
+ [expr { $kept / double($dbu) }] um, on the first outline's lattice"
+  }
+  strip_outline_add_pdn_stripe {*}$args
+}
+set ::strip_lattice_shift $strip
 source $::env(PDN_TCL)
+rename add_pdn_stripe {}
+rename strip_outline_add_pdn_stripe add_pdn_stripe
 pdngen
 
 # CONSTRAINTS

@@ -68,11 +68,18 @@ foreach net [supply_nets] {
   while { $y - $half_width >= [$die yMin] } {
     # Signoff centres a source square as wide as the strap on each point, so
     # a point keeps half a strap width from the strap's ends.
+    # The join lies where the chip's strap overlaps the top's. Where a top
+    # strap ends under the chip's, as the strip revision's do 1.08 um above
+    # its south edge, the point moves from the strap's centre line into the
+    # overlap, if that holds a square as wide as the top's strap.
     foreach box $pins {
       set reach [expr { ([$box xMax] - [$box xMin]) / 2 }]
-      if { $y - $reach >= [$box yMin] && $y + $reach <= [$box yMax] } {
+      set low [expr { max($y - $half_width, [$box yMin]) + $reach }]
+      set high [expr { min($y + $half_width, [$box yMax]) - $reach }]
+      if { $low <= $high } {
+        set point_y [expr { min(max($y, $low), $high) }]
         lappend points [list [[$box getTechLayer] getName] \
-          [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um $y]]
+          [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um $point_y]]
       }
     }
     incr y -$step

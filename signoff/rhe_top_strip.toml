@@ -89,166 +89,184 @@ to_ns = "busy_end_ns"
 # Feed points where the chip's assumed M8 straps cross the revision's M7
 # supply pins, written by scripts/power_sources.tcl from its routed database.
 sources.VDD = [
-  ["M7", 3.752, 27.240], ["M7", 3.752, 47.240], ["M7", 3.752, 67.240], ["M7", 3.752, 87.240],
-  ["M7", 3.752, 107.240], ["M7", 3.752, 127.240], ["M7", 3.752, 147.240], ["M7", 3.752, 167.240],
-  ["M7", 3.752, 187.240], ["M7", 9.152, 27.240], ["M7", 9.152, 47.240], ["M7", 9.152, 67.240],
-  ["M7", 9.152, 87.240], ["M7", 9.152, 107.240], ["M7", 9.152, 127.240], ["M7", 9.152, 147.240],
-  ["M7", 9.152, 167.240], ["M7", 9.152, 187.240], ["M7", 14.552, 27.240], ["M7", 14.552, 47.240],
-  ["M7", 14.552, 67.240], ["M7", 14.552, 87.240], ["M7", 14.552, 107.240], ["M7", 14.552, 127.240],
-  ["M7", 14.552, 147.240], ["M7", 14.552, 167.240], ["M7", 14.552, 187.240], ["M7", 19.952, 27.240],
+  ["M7", 3.752, 7.283], ["M7", 3.752, 27.240], ["M7", 3.752, 47.240], ["M7", 3.752, 67.240],
+  ["M7", 3.752, 87.240], ["M7", 3.752, 107.240], ["M7", 3.752, 127.240], ["M7", 3.752, 147.240],
+  ["M7", 3.752, 167.240], ["M7", 3.752, 187.240], ["M7", 9.152, 7.283], ["M7", 9.152, 27.240],
+  ["M7", 9.152, 47.240], ["M7", 9.152, 67.240], ["M7", 9.152, 87.240], ["M7", 9.152, 107.240],
+  ["M7", 9.152, 127.240], ["M7", 9.152, 147.240], ["M7", 9.152, 167.240], ["M7", 9.152, 187.240],
+  ["M7", 14.552, 7.283], ["M7", 14.552, 27.240], ["M7", 14.552, 47.240], ["M7", 14.552, 67.240],
+  ["M7", 14.552, 87.240], ["M7", 14.552, 107.240], ["M7", 14.552, 127.240], ["M7", 14.552, 147.240],
+  ["M7", 14.552, 167.240], ["M7", 14.552, 187.240], ["M7", 19.952, 7.283], ["M7", 19.952, 27.240],
   ["M7", 19.952, 47.240], ["M7", 19.952, 67.240], ["M7", 19.952, 87.240], ["M7", 19.952, 107.240],
   ["M7", 19.952, 127.240], ["M7", 19.952, 147.240], ["M7", 19.952, 167.240], ["M7", 19.952, 187.240],
-  ["M7", 25.352, 27.240], ["M7", 25.352, 47.240], ["M7", 25.352, 67.240], ["M7", 25.352, 87.240],
-  ["M7", 25.352, 107.240], ["M7", 25.352, 127.240], ["M7", 25.352, 147.240], ["M7", 25.352, 167.240],
-  ["M7", 25.352, 187.240], ["M7", 30.752, 27.240], ["M7", 30.752, 47.240], ["M7", 30.752, 67.240],
-  ["M7", 30.752, 87.240], ["M7", 30.752, 107.240], ["M7", 30.752, 127.240], ["M7", 30.752, 147.240],
-  ["M7", 30.752, 167.240], ["M7", 30.752, 187.240], ["M7", 36.152, 27.240], ["M7", 36.152, 47.240],
-  ["M7", 36.152, 67.240], ["M7", 36.152, 87.240], ["M7", 36.152, 107.240], ["M7", 36.152, 127.240],
-  ["M7", 36.152, 147.240], ["M7", 36.152, 167.240], ["M7", 36.152, 187.240], ["M7", 41.552, 27.240],
+  ["M7", 25.352, 7.283], ["M7", 25.352, 27.240], ["M7", 25.352, 47.240], ["M7", 25.352, 67.240],
+  ["M7", 25.352, 87.240], ["M7", 25.352, 107.240], ["M7", 25.352, 127.240], ["M7", 25.352, 147.240],
+  ["M7", 25.352, 167.240], ["M7", 25.352, 187.240], ["M7", 30.752, 7.283], ["M7", 30.752, 27.240],
+  ["M7", 30.752, 47.240], ["M7", 30.752, 67.240], ["M7", 30.752, 87.240], ["M7", 30.752, 107.240],
+  ["M7", 30.752, 127.240], ["M7", 30.752, 147.240], ["M7", 30.752, 167.240], ["M7", 30.752, 187.240],
+  ["M7", 36.152, 7.283], ["M7", 36.152, 27.240], ["M7", 36.152, 47.240], ["M7", 36.152, 67.240],
+  ["M7", 36.152, 87.240], ["M7", 36.152, 107.240], ["M7", 36.152, 127.240], ["M7", 36.152, 147.240],
+  ["M7", 36.152, 167.240], ["M7", 36.152, 187.240], ["M7", 41.552, 7.283], ["M7", 41.552, 27.240],
   ["M7", 41.552, 47.240], ["M7", 41.552, 67.240], ["M7", 41.552, 87.240], ["M7", 41.552, 107.240],
   ["M7", 41.552, 127.240], ["M7", 41.552, 147.240], ["M7", 41.552, 167.240], ["M7", 41.552, 187.240],
-  ["M7", 46.952, 27.240], ["M7", 46.952, 47.240], ["M7", 46.952, 67.240], ["M7", 46.952, 87.240],
-  ["M7", 46.952, 107.240], ["M7", 46.952, 127.240], ["M7", 46.952, 147.240], ["M7", 46.952, 167.240],
-  ["M7", 46.952, 187.240], ["M7", 52.352, 27.240], ["M7", 52.352, 47.240], ["M7", 52.352, 67.240],
-  ["M7", 52.352, 87.240], ["M7", 52.352, 107.240], ["M7", 52.352, 127.240], ["M7", 52.352, 147.240],
-  ["M7", 52.352, 167.240], ["M7", 52.352, 187.240], ["M7", 57.752, 27.240], ["M7", 57.752, 47.240],
-  ["M7", 57.752, 67.240], ["M7", 57.752, 87.240], ["M7", 57.752, 107.240], ["M7", 57.752, 127.240],
-  ["M7", 57.752, 147.240], ["M7", 57.752, 167.240], ["M7", 57.752, 187.240], ["M7", 63.152, 27.240],
+  ["M7", 46.952, 7.283], ["M7", 46.952, 27.240], ["M7", 46.952, 47.240], ["M7", 46.952, 67.240],
+  ["M7", 46.952, 87.240], ["M7", 46.952, 107.240], ["M7", 46.952, 127.240], ["M7", 46.952, 147.240],
+  ["M7", 46.952, 167.240], ["M7", 46.952, 187.240], ["M7", 52.352, 7.283], ["M7", 52.352, 27.240],
+  ["M7", 52.352, 47.240], ["M7", 52.352, 67.240], ["M7", 52.352, 87.240], ["M7", 52.352, 107.240],
+  ["M7", 52.352, 127.240], ["M7", 52.352, 147.240], ["M7", 52.352, 167.240], ["M7", 52.352, 187.240],
+  ["M7", 57.752, 7.283], ["M7", 57.752, 27.240], ["M7", 57.752, 47.240], ["M7", 57.752, 67.240],
+  ["M7", 57.752, 87.240], ["M7", 57.752, 107.240], ["M7", 57.752, 127.240], ["M7", 57.752, 147.240],
+  ["M7", 57.752, 167.240], ["M7", 57.752, 187.240], ["M7", 63.152, 7.283], ["M7", 63.152, 27.240],
   ["M7", 63.152, 47.240], ["M7", 63.152, 67.240], ["M7", 63.152, 87.240], ["M7", 63.152, 107.240],
   ["M7", 63.152, 127.240], ["M7", 63.152, 147.240], ["M7", 63.152, 167.240], ["M7", 63.152, 187.240],
-  ["M7", 68.552, 27.240], ["M7", 68.552, 47.240], ["M7", 68.552, 67.240], ["M7", 68.552, 87.240],
-  ["M7", 68.552, 107.240], ["M7", 68.552, 127.240], ["M7", 68.552, 147.240], ["M7", 68.552, 167.240],
-  ["M7", 68.552, 187.240], ["M7", 73.952, 27.240], ["M7", 73.952, 47.240], ["M7", 73.952, 67.240],
-  ["M7", 73.952, 87.240], ["M7", 73.952, 107.240], ["M7", 73.952, 127.240], ["M7", 73.952, 147.240],
-  ["M7", 73.952, 167.240], ["M7", 73.952, 187.240], ["M7", 79.352, 27.240], ["M7", 79.352, 47.240],
-  ["M7", 79.352, 67.240], ["M7", 79.352, 87.240], ["M7", 79.352, 107.240], ["M7", 79.352, 127.240],
-  ["M7", 79.352, 147.240], ["M7", 79.352, 167.240], ["M7", 79.352, 187.240], ["M7", 84.752, 27.240],
+  ["M7", 68.552, 7.283], ["M7", 68.552, 27.240], ["M7", 68.552, 47.240], ["M7", 68.552, 67.240],
+  ["M7", 68.552, 87.240], ["M7", 68.552, 107.240], ["M7", 68.552, 127.240], ["M7", 68.552, 147.240],
+  ["M7", 68.552, 167.240], ["M7", 68.552, 187.240], ["M7", 73.952, 7.283], ["M7", 73.952, 27.240],
+  ["M7", 73.952, 47.240], ["M7", 73.952, 67.240], ["M7", 73.952, 87.240], ["M7", 73.952, 107.240],
+  ["M7", 73.952, 127.240], ["M7", 73.952, 147.240], ["M7", 73.952, 167.240], ["M7", 73.952, 187.240],
+  ["M7", 79.352, 7.283], ["M7", 79.352, 27.240], ["M7", 79.352, 47.240], ["M7", 79.352, 67.240],
+  ["M7", 79.352, 87.240], ["M7", 79.352, 107.240], ["M7", 79.352, 127.240], ["M7", 79.352, 147.240],
+  ["M7", 79.352, 167.240], ["M7", 79.352, 187.240], ["M7", 84.752, 7.283], ["M7", 84.752, 27.240],
   ["M7", 84.752, 47.240], ["M7", 84.752, 67.240], ["M7", 84.752, 87.240], ["M7", 84.752, 107.240],
   ["M7", 84.752, 127.240], ["M7", 84.752, 147.240], ["M7", 84.752, 167.240], ["M7", 84.752, 187.240],
-  ["M7", 90.152, 27.240], ["M7", 90.152, 47.240], ["M7", 90.152, 67.240], ["M7", 90.152, 87.240],
-  ["M7", 90.152, 107.240], ["M7", 90.152, 127.240], ["M7", 90.152, 147.240], ["M7", 90.152, 167.240],
-  ["M7", 90.152, 187.240], ["M7", 95.552, 27.240], ["M7", 95.552, 47.240], ["M7", 95.552, 67.240],
-  ["M7", 95.552, 87.240], ["M7", 95.552, 107.240], ["M7", 95.552, 127.240], ["M7", 95.552, 147.240],
-  ["M7", 95.552, 167.240], ["M7", 95.552, 187.240], ["M7", 100.952, 27.240], ["M7", 100.952, 47.240],
-  ["M7", 100.952, 67.240], ["M7", 100.952, 87.240], ["M7", 100.952, 107.240], ["M7", 100.952, 127.240],
-  ["M7", 100.952, 147.240], ["M7", 100.952, 167.240], ["M7", 100.952, 187.240], ["M7", 106.352, 27.240],
+  ["M7", 90.152, 7.283], ["M7", 90.152, 27.240], ["M7", 90.152, 47.240], ["M7", 90.152, 67.240],
+  ["M7", 90.152, 87.240], ["M7", 90.152, 107.240], ["M7", 90.152, 127.240], ["M7", 90.152, 147.240],
+  ["M7", 90.152, 167.240], ["M7", 90.152, 187.240], ["M7", 95.552, 7.283], ["M7", 95.552, 27.240],
+  ["M7", 95.552, 47.240], ["M7", 95.552, 67.240], ["M7", 95.552, 87.240], ["M7", 95.552, 107.240],
+  ["M7", 95.552, 127.240], ["M7", 95.552, 147.240], ["M7", 95.552, 167.240], ["M7", 95.552, 187.240],
+  ["M7", 100.952, 7.283], ["M7", 100.952, 27.240], ["M7", 100.952, 47.240], ["M7", 100.952, 67.240],
+  ["M7", 100.952, 87.240], ["M7", 100.952, 107.240], ["M7", 100.952, 127.240], ["M7", 100.952, 147.240],
+  ["M7", 100.952, 167.240], ["M7", 100.952, 187.240], ["M7", 106.352, 7.283], ["M7", 106.352, 27.240],
   ["M7", 106.352, 47.240], ["M7", 106.352, 67.240], ["M7", 106.352, 87.240], ["M7", 106.352, 107.240],
   ["M7", 106.352, 127.240], ["M7", 106.352, 147.240], ["M7", 106.352, 167.240], ["M7", 106.352, 187.240],
-  ["M7", 111.752, 27.240], ["M7", 111.752, 47.240], ["M7", 111.752, 67.240], ["M7", 111.752, 87.240],
-  ["M7", 111.752, 107.240], ["M7", 111.752, 127.240], ["M7", 111.752, 147.240], ["M7", 111.752, 167.240],
-  ["M7", 111.752, 187.240], ["M7", 117.152, 27.240], ["M7", 117.152, 47.240], ["M7", 117.152, 67.240],
-  ["M7", 117.152, 87.240], ["M7", 117.152, 107.240], ["M7", 117.152, 127.240], ["M7", 117.152, 147.240],
-  ["M7", 117.152, 167.240], ["M7", 117.152, 187.240], ["M7", 122.552, 27.240], ["M7", 122.552, 47.240],
-  ["M7", 122.552, 67.240], ["M7", 122.552, 87.240], ["M7", 122.552, 107.240], ["M7", 122.552, 127.240],
-  ["M7", 122.552, 147.240], ["M7", 122.552, 167.240], ["M7", 122.552, 187.240], ["M7", 127.952, 27.240],
+  ["M7", 111.752, 7.283], ["M7", 111.752, 27.240], ["M7", 111.752, 47.240], ["M7", 111.752, 67.240],
+  ["M7", 111.752, 87.240], ["M7", 111.752, 107.240], ["M7", 111.752, 127.240], ["M7", 111.752, 147.240],
+  ["M7", 111.752, 167.240], ["M7", 111.752, 187.240], ["M7", 117.152, 7.283], ["M7", 117.152, 27.240],
+  ["M7", 117.152, 47.240], ["M7", 117.152, 67.240], ["M7", 117.152, 87.240], ["M7", 117.152, 107.240],
+  ["M7", 117.152, 127.240], ["M7", 117.152, 147.240], ["M7", 117.152, 167.240], ["M7", 117.152, 187.240],
+  ["M7", 122.552, 7.283], ["M7", 122.552, 27.240], ["M7", 122.552, 47.240], ["M7", 122.552, 67.240],
+  ["M7", 122.552, 87.240], ["M7", 122.552, 107.240], ["M7", 122.552, 127.240], ["M7", 122.552, 147.240],
+  ["M7", 122.552, 167.240], ["M7", 122.552, 187.240], ["M7", 127.952, 7.283], ["M7", 127.952, 27.240],
   ["M7", 127.952, 47.240], ["M7", 127.952, 67.240], ["M7", 127.952, 87.240], ["M7", 127.952, 107.240],
   ["M7", 127.952, 127.240], ["M7", 127.952, 147.240], ["M7", 127.952, 167.240], ["M7", 127.952, 187.240],
-  ["M7", 133.352, 27.240], ["M7", 133.352, 47.240], ["M7", 133.352, 67.240], ["M7", 133.352, 87.240],
-  ["M7", 133.352, 107.240], ["M7", 133.352, 127.240], ["M7", 133.352, 147.240], ["M7", 133.352, 167.240],
-  ["M7", 133.352, 187.240], ["M7", 138.752, 27.240], ["M7", 138.752, 47.240], ["M7", 138.752, 67.240],
-  ["M7", 138.752, 87.240], ["M7", 138.752, 107.240], ["M7", 138.752, 127.240], ["M7", 138.752, 147.240],
-  ["M7", 138.752, 167.240], ["M7", 138.752, 187.240], ["M7", 144.152, 27.240], ["M7", 144.152, 47.240],
-  ["M7", 144.152, 67.240], ["M7", 144.152, 87.240], ["M7", 144.152, 107.240], ["M7", 144.152, 127.240],
-  ["M7", 144.152, 147.240], ["M7", 144.152, 167.240], ["M7", 144.152, 187.240], ["M7", 149.552, 27.240],
+  ["M7", 133.352, 7.283], ["M7", 133.352, 27.240], ["M7", 133.352, 47.240], ["M7", 133.352, 67.240],
+  ["M7", 133.352, 87.240], ["M7", 133.352, 107.240], ["M7", 133.352, 127.240], ["M7", 133.352, 147.240],
+  ["M7", 133.352, 167.240], ["M7", 133.352, 187.240], ["M7", 138.752, 7.283], ["M7", 138.752, 27.240],
+  ["M7", 138.752, 47.240], ["M7", 138.752, 67.240], ["M7", 138.752, 87.240], ["M7", 138.752, 107.240],
+  ["M7", 138.752, 127.240], ["M7", 138.752, 147.240], ["M7", 138.752, 167.240], ["M7", 138.752, 187.240],
+  ["M7", 144.152, 7.283], ["M7", 144.152, 27.240], ["M7", 144.152, 47.240], ["M7", 144.152, 67.240],
+  ["M7", 144.152, 87.240], ["M7", 144.152, 107.240], ["M7", 144.152, 127.240], ["M7", 144.152, 147.240],
+  ["M7", 144.152, 167.240], ["M7", 144.152, 187.240], ["M7", 149.552, 7.283], ["M7", 149.552, 27.240],
   ["M7", 149.552, 47.240], ["M7", 149.552, 67.240], ["M7", 149.552, 87.240], ["M7", 149.552, 107.240],
   ["M7", 149.552, 127.240], ["M7", 149.552, 147.240], ["M7", 149.552, 167.240], ["M7", 149.552, 187.240],
-  ["M7", 154.952, 27.240], ["M7", 154.952, 47.240], ["M7", 154.952, 67.240], ["M7", 154.952, 87.240],
-  ["M7", 154.952, 107.240], ["M7", 154.952, 127.240], ["M7", 154.952, 147.240], ["M7", 154.952, 167.240],
-  ["M7", 154.952, 187.240], ["M7", 160.352, 27.240], ["M7", 160.352, 47.240], ["M7", 160.352, 67.240],
-  ["M7", 160.352, 87.240], ["M7", 160.352, 107.240], ["M7", 160.352, 127.240], ["M7", 160.352, 147.240],
-  ["M7", 160.352, 167.240], ["M7", 160.352, 187.240], ["M7", 165.752, 27.240], ["M7", 165.752, 47.240],
-  ["M7", 165.752, 67.240], ["M7", 165.752, 87.240], ["M7", 165.752, 107.240], ["M7", 165.752, 127.240],
-  ["M7", 165.752, 147.240], ["M7", 165.752, 167.240], ["M7", 165.752, 187.240], ["M7", 171.152, 27.240],
+  ["M7", 154.952, 7.283], ["M7", 154.952, 27.240], ["M7", 154.952, 47.240], ["M7", 154.952, 67.240],
+  ["M7", 154.952, 87.240], ["M7", 154.952, 107.240], ["M7", 154.952, 127.240], ["M7", 154.952, 147.240],
+  ["M7", 154.952, 167.240], ["M7", 154.952, 187.240], ["M7", 160.352, 7.283], ["M7", 160.352, 27.240],
+  ["M7", 160.352, 47.240], ["M7", 160.352, 67.240], ["M7", 160.352, 87.240], ["M7", 160.352, 107.240],
+  ["M7", 160.352, 127.240], ["M7", 160.352, 147.240], ["M7", 160.352, 167.240], ["M7", 160.352, 187.240],
+  ["M7", 165.752, 7.283], ["M7", 165.752, 27.240], ["M7", 165.752, 47.240], ["M7", 165.752, 67.240],
+  ["M7", 165.752, 87.240], ["M7", 165.752, 107.240], ["M7", 165.752, 127.240], ["M7", 165.752, 147.240],
+  ["M7", 165.752, 167.240], ["M7", 165.752, 187.240], ["M7", 171.152, 7.283], ["M7", 171.152, 27.240],
   ["M7", 171.152, 47.240], ["M7", 171.152, 67.240], ["M7", 171.152, 87.240], ["M7", 171.152, 107.240],
   ["M7", 171.152, 127.240], ["M7", 171.152, 147.240], ["M7", 171.152, 167.240], ["M7", 171.152, 187.240],
-  ["M7", 176.552, 27.240], ["M7", 176.552, 47.240], ["M7", 176.552, 67.240], ["M7", 176.552, 87.240],
-  ["M7", 176.552, 107.240], ["M7", 176.552, 127.240], ["M7", 176.552, 147.240], ["M7", 176.552, 167.240],
-  ["M7", 176.552, 187.240], ["M7", 181.952, 27.240], ["M7", 181.952, 47.240], ["M7", 181.952, 67.240],
-  ["M7", 181.952, 87.240], ["M7", 181.952, 107.240], ["M7", 181.952, 127.240], ["M7", 181.952, 147.240],
-  ["M7", 181.952, 167.240], ["M7", 181.952, 187.240], ["M7", 187.352, 27.240], ["M7", 187.352, 47.240],
-  ["M7", 187.352, 67.240], ["M7", 187.352, 87.240], ["M7", 187.352, 107.240], ["M7", 187.352, 127.240],
-  ["M7", 187.352, 147.240], ["M7", 187.352, 167.240], ["M7", 187.352, 187.240], ["M7", 192.752, 27.240],
+  ["M7", 176.552, 7.283], ["M7", 176.552, 27.240], ["M7", 176.552, 47.240], ["M7", 176.552, 67.240],
+  ["M7", 176.552, 87.240], ["M7", 176.552, 107.240], ["M7", 176.552, 127.240], ["M7", 176.552, 147.240],
+  ["M7", 176.552, 167.240], ["M7", 176.552, 187.240], ["M7", 181.952, 7.283], ["M7", 181.952, 27.240],
+  ["M7", 181.952, 47.240], ["M7", 181.952, 67.240], ["M7", 181.952, 87.240], ["M7", 181.952, 107.240],
+  ["M7", 181.952, 127.240], ["M7", 181.952, 147.240], ["M7", 181.952, 167.240], ["M7", 181.952, 187.240],
+  ["M7", 187.352, 7.283], ["M7", 187.352, 27.240], ["M7", 187.352, 47.240], ["M7", 187.352, 67.240],
+  ["M7", 187.352, 87.240], ["M7", 187.352, 107.240], ["M7", 187.352, 127.240], ["M7", 187.352, 147.240],
+  ["M7", 187.352, 167.240], ["M7", 187.352, 187.240], ["M7", 192.752, 7.283], ["M7", 192.752, 27.240],
   ["M7", 192.752, 47.240], ["M7", 192.752, 67.240], ["M7", 192.752, 87.240], ["M7", 192.752, 107.240],
   ["M7", 192.752, 127.240], ["M7", 192.752, 147.240], ["M7", 192.752, 167.240], ["M7", 192.752, 187.240],
-  ["M7", 198.152, 27.240], ["M7", 198.152, 47.240], ["M7", 198.152, 67.240], ["M7", 198.152, 87.240],
-  ["M7", 198.152, 107.240], ["M7", 198.152, 127.240], ["M7", 198.152, 147.240], ["M7", 198.152, 167.240],
-  ["M7", 198.152, 187.240], ["M7", 203.552, 27.240], ["M7", 203.552, 47.240], ["M7", 203.552, 67.240],
-  ["M7", 203.552, 87.240], ["M7", 203.552, 107.240], ["M7", 203.552, 127.240], ["M7", 203.552, 147.240],
-  ["M7", 203.552, 167.240], ["M7", 203.552, 187.240], ["M7", 208.952, 27.240], ["M7", 208.952, 47.240],
-  ["M7", 208.952, 67.240], ["M7", 208.952, 87.240], ["M7", 208.952, 107.240], ["M7", 208.952, 127.240],
-  ["M7", 208.952, 147.240], ["M7", 208.952, 167.240], ["M7", 208.952, 187.240], ["M7", 214.352, 27.240],
+  ["M7", 198.152, 7.283], ["M7", 198.152, 27.240], ["M7", 198.152, 47.240], ["M7", 198.152, 67.240],
+  ["M7", 198.152, 87.240], ["M7", 198.152, 107.240], ["M7", 198.152, 127.240], ["M7", 198.152, 147.240],
+  ["M7", 198.152, 167.240], ["M7", 198.152, 187.240], ["M7", 203.552, 7.283], ["M7", 203.552, 27.240],
+  ["M7", 203.552, 47.240], ["M7", 203.552, 67.240], ["M7", 203.552, 87.240], ["M7", 203.552, 107.240],
+  ["M7", 203.552, 127.240], ["M7", 203.552, 147.240], ["M7", 203.552, 167.240], ["M7", 203.552, 187.240],
+  ["M7", 208.952, 7.283], ["M7", 208.952, 27.240], ["M7", 208.952, 47.240], ["M7", 208.952, 67.240],
+  ["M7", 208.952, 87.240], ["M7", 208.952, 107.240], ["M7", 208.952, 127.240], ["M7", 208.952, 147.240],
+  ["M7", 208.952, 167.240], ["M7", 208.952, 187.240], ["M7", 214.352, 7.283], ["M7", 214.352, 27.240],
   ["M7", 214.352, 47.240], ["M7", 214.352, 67.240], ["M7", 214.352, 87.240], ["M7", 214.352, 107.240],
   ["M7", 214.352, 127.240], ["M7", 214.352, 147.240], ["M7", 214.352, 167.240], ["M7", 214.352, 187.240],
-  ["M7", 219.752, 27.240], ["M7", 219.752, 47.240], ["M7", 219.752, 67.240], ["M7", 219.752, 87.240],
-  ["M7", 219.752, 107.240], ["M7", 219.752, 127.240], ["M7", 219.752, 147.240], ["M7", 219.752, 167.240],
-  ["M7", 219.752, 187.240], ["M7", 225.152, 27.240], ["M7", 225.152, 47.240], ["M7", 225.152, 67.240],
-  ["M7", 225.152, 87.240], ["M7", 225.152, 107.240], ["M7", 225.152, 127.240], ["M7", 225.152, 147.240],
-  ["M7", 225.152, 167.240], ["M7", 225.152, 187.240], ["M7", 230.552, 27.240], ["M7", 230.552, 47.240],
-  ["M7", 230.552, 67.240], ["M7", 230.552, 87.240], ["M7", 230.552, 107.240], ["M7", 230.552, 127.240],
-  ["M7", 230.552, 147.240], ["M7", 230.552, 167.240], ["M7", 230.552, 187.240], ["M7", 235.952, 27.240],
+  ["M7", 219.752, 7.283], ["M7", 219.752, 27.240], ["M7", 219.752, 47.240], ["M7", 219.752, 67.240],
+  ["M7", 219.752, 87.240], ["M7", 219.752, 107.240], ["M7", 219.752, 127.240], ["M7", 219.752, 147.240],
+  ["M7", 219.752, 167.240], ["M7", 219.752, 187.240], ["M7", 225.152, 7.283], ["M7", 225.152, 27.240],
+  ["M7", 225.152, 47.240], ["M7", 225.152, 67.240], ["M7", 225.152, 87.240], ["M7", 225.152, 107.240],
+  ["M7", 225.152, 127.240], ["M7", 225.152, 147.240], ["M7", 225.152, 167.240], ["M7", 225.152, 187.240],
+  ["M7", 230.552, 7.283], ["M7", 230.552, 27.240], ["M7", 230.552, 47.240], ["M7", 230.552, 67.240],
+  ["M7", 230.552, 87.240], ["M7", 230.552, 107.240], ["M7", 230.552, 127.240], ["M7", 230.552, 147.240],
+  ["M7", 230.552, 167.240], ["M7", 230.552, 187.240], ["M7", 235.952, 7.283], ["M7", 235.952, 27.240],
   ["M7", 235.952, 47.240], ["M7", 235.952, 67.240], ["M7", 235.952, 87.240], ["M7", 235.952, 107.240],
   ["M7", 235.952, 127.240], ["M7", 235.952, 147.240], ["M7", 235.952, 167.240], ["M7", 235.952, 187.240],
-  ["M7", 241.352, 27.240], ["M7", 241.352, 47.240], ["M7", 241.352, 67.240], ["M7", 241.352, 87.240],
-  ["M7", 241.352, 107.240], ["M7", 241.352, 127.240], ["M7", 241.352, 147.240], ["M7", 241.352, 167.240],
-  ["M7", 241.352, 187.240], ["M7", 246.752, 27.240], ["M7", 246.752, 47.240], ["M7", 246.752, 67.240],
-  ["M7", 246.752, 87.240], ["M7", 246.752, 107.240], ["M7", 246.752, 127.240], ["M7", 246.752, 147.240],
-  ["M7", 246.752, 167.240], ["M7", 246.752, 187.240], ["M7", 252.152, 27.240], ["M7", 252.152, 47.240],
-  ["M7", 252.152, 67.240], ["M7", 252.152, 87.240], ["M7", 252.152, 107.240], ["M7", 252.152, 127.240],
-  ["M7", 252.152, 147.240], ["M7", 252.152, 167.240], ["M7", 252.152, 187.240], ["M7", 257.552, 27.240],
+  ["M7", 241.352, 7.283], ["M7", 241.352, 27.240], ["M7", 241.352, 47.240], ["M7", 241.352, 67.240],
+  ["M7", 241.352, 87.240], ["M7", 241.352, 107.240], ["M7", 241.352, 127.240], ["M7", 241.352, 147.240],
+  ["M7", 241.352, 167.240], ["M7", 241.352, 187.240], ["M7", 246.752, 7.283], ["M7", 246.752, 27.240],
+  ["M7", 246.752, 47.240], ["M7", 246.752, 67.240], ["M7", 246.752, 87.240], ["M7", 246.752, 107.240],
+  ["M7", 246.752, 127.240], ["M7", 246.752, 147.240], ["M7", 246.752, 167.240], ["M7", 246.752, 187.240],
+  ["M7", 252.152, 7.283], ["M7", 252.152, 27.240], ["M7", 252.152, 47.240], ["M7", 252.152, 67.240],
+  ["M7", 252.152, 87.240], ["M7", 252.152, 107.240], ["M7", 252.152, 127.240], ["M7", 252.152, 147.240],
+  ["M7", 252.152, 167.240], ["M7", 252.152, 187.240], ["M7", 257.552, 7.283], ["M7", 257.552, 27.240],
   ["M7", 257.552, 47.240], ["M7", 257.552, 67.240], ["M7", 257.552, 87.240], ["M7", 257.552, 107.240],
   ["M7", 257.552, 127.240], ["M7", 257.552, 147.240], ["M7", 257.552, 167.240], ["M7", 257.552, 187.240],
-  ["M7", 262.952, 27.240], ["M7", 262.952, 47.240], ["M7", 262.952, 67.240], ["M7", 262.952, 87.240],
-  ["M7", 262.952, 107.240], ["M7", 262.952, 127.240], ["M7", 262.952, 147.240], ["M7", 262.952, 167.240],
-  ["M7", 262.952, 187.240], ["M7", 268.352, 27.240], ["M7", 268.352, 47.240], ["M7", 268.352, 67.240],
-  ["M7", 268.352, 87.240], ["M7", 268.352, 107.240], ["M7", 268.352, 127.240], ["M7", 268.352, 147.240],
-  ["M7", 268.352, 167.240], ["M7", 268.352, 187.240], ["M7", 273.752, 27.240], ["M7", 273.752, 47.240],
-  ["M7", 273.752, 67.240], ["M7", 273.752, 87.240], ["M7", 273.752, 107.240], ["M7", 273.752, 127.240],
-  ["M7", 273.752, 147.240], ["M7", 273.752, 167.240], ["M7", 273.752, 187.240], ["M7", 279.152, 27.240],
+  ["M7", 262.952, 7.283], ["M7", 262.952, 27.240], ["M7", 262.952, 47.240], ["M7", 262.952, 67.240],
+  ["M7", 262.952, 87.240], ["M7", 262.952, 107.240], ["M7", 262.952, 127.240], ["M7", 262.952, 147.240],
+  ["M7", 262.952, 167.240], ["M7", 262.952, 187.240], ["M7", 268.352, 7.283], ["M7", 268.352, 27.240],
+  ["M7", 268.352, 47.240], ["M7", 268.352, 67.240], ["M7", 268.352, 87.240], ["M7", 268.352, 107.240],
+  ["M7", 268.352, 127.240], ["M7", 268.352, 147.240], ["M7", 268.352, 167.240], ["M7", 268.352, 187.240],
+  ["M7", 273.752, 7.283], ["M7", 273.752, 27.240], ["M7", 273.752, 47.240], ["M7", 273.752, 67.240],
+  ["M7", 273.752, 87.240], ["M7", 273.752, 107.240], ["M7", 273.752, 127.240], ["M7", 273.752, 147.240],
+  ["M7", 273.752, 167.240], ["M7", 273.752, 187.240], ["M7", 279.152, 7.283], ["M7", 279.152, 27.240],
   ["M7", 279.152, 47.240], ["M7", 279.152, 67.240], ["M7", 279.152, 87.240], ["M7", 279.152, 107.240],
   ["M7", 279.152, 127.240], ["M7", 279.152, 147.240], ["M7", 279.152, 167.240], ["M7", 279.152, 187.240],
-  ["M7", 284.552, 27.240], ["M7", 284.552, 47.240], ["M7", 284.552, 67.240], ["M7", 284.552, 87.240],
-  ["M7", 284.552, 107.240], ["M7", 284.552, 127.240], ["M7", 284.552, 147.240], ["M7", 284.552, 167.240],
-  ["M7", 284.552, 187.240], ["M7", 289.952, 27.240], ["M7", 289.952, 47.240], ["M7", 289.952, 67.240],
-  ["M7", 289.952, 87.240], ["M7", 289.952, 107.240], ["M7", 289.952, 127.240], ["M7", 289.952, 147.240],
-  ["M7", 289.952, 167.240], ["M7", 289.952, 187.240], ["M7", 295.352, 27.240], ["M7", 295.352, 47.240],
-  ["M7", 295.352, 67.240], ["M7", 295.352, 87.240], ["M7", 295.352, 107.240], ["M7", 295.352, 127.240],
-  ["M7", 295.352, 147.240], ["M7", 295.352, 167.240], ["M7", 295.352, 187.240], ["M7", 300.752, 27.240],
+  ["M7", 284.552, 7.283], ["M7", 284.552, 27.240], ["M7", 284.552, 47.240], ["M7", 284.552, 67.240],
+  ["M7", 284.552, 87.240], ["M7", 284.552, 107.240], ["M7", 284.552, 127.240], ["M7", 284.552, 147.240],
+  ["M7", 284.552, 167.240], ["M7", 284.552, 187.240], ["M7", 289.952, 7.283], ["M7", 289.952, 27.240],
+  ["M7", 289.952, 47.240], ["M7", 289.952, 67.240], ["M7", 289.952, 87.240], ["M7", 289.952, 107.240],
+  ["M7", 289.952, 127.240], ["M7", 289.952, 147.240], ["M7", 289.952, 167.240], ["M7", 289.952, 187.240],
+  ["M7", 295.352, 7.283], ["M7", 295.352, 27.240], ["M7", 295.352, 47.240], ["M7", 295.352, 67.240],
+  ["M7", 295.352, 87.240], ["M7", 295.352, 107.240], ["M7", 295.352, 127.240], ["M7", 295.352, 147.240],
+  ["M7", 295.352, 167.240], ["M7", 295.352, 187.240], ["M7", 300.752, 7.283], ["M7", 300.752, 27.240],
   ["M7", 300.752, 47.240], ["M7", 300.752, 67.240], ["M7", 300.752, 87.240], ["M7", 300.752, 107.240],
   ["M7", 300.752, 127.240], ["M7", 300.752, 147.240], ["M7", 300.752, 167.240], ["M7", 300.752, 187.240],
-  ["M7", 306.152, 27.240], ["M7", 306.152, 47.240], ["M7", 306.152, 67.240], ["M7", 306.152, 87.240],
-  ["M7", 306.152, 107.240], ["M7", 306.152, 127.240], ["M7", 306.152, 147.240], ["M7", 306.152, 167.240],
-  ["M7", 306.152, 187.240], ["M7", 311.552, 27.240], ["M7", 311.552, 47.240], ["M7", 311.552, 67.240],
-  ["M7", 311.552, 87.240], ["M7", 311.552, 107.240], ["M7", 311.552, 127.240], ["M7", 311.552, 147.240],
-  ["M7", 311.552, 167.240], ["M7", 311.552, 187.240], ["M7", 316.952, 27.240], ["M7", 316.952, 47.240],
-  ["M7", 316.952, 67.240], ["M7", 316.952, 87.240], ["M7", 316.952, 107.240], ["M7", 316.952, 127.240],
-  ["M7", 316.952, 147.240], ["M7", 316.952, 167.240], ["M7", 316.952, 187.240], ["M7", 322.352, 27.240],
+  ["M7", 306.152, 7.283], ["M7", 306.152, 27.240], ["M7", 306.152, 47.240], ["M7", 306.152, 67.240],
+  ["M7", 306.152, 87.240], ["M7", 306.152, 107.240], ["M7", 306.152, 127.240], ["M7", 306.152, 147.240],
+  ["M7", 306.152, 167.240], ["M7", 306.152, 187.240], ["M7", 311.552, 7.283], ["M7", 311.552, 27.240],
+  ["M7", 311.552, 47.240], ["M7", 311.552, 67.240], ["M7", 311.552, 87.240], ["M7", 311.552, 107.240],
+  ["M7", 311.552, 127.240], ["M7", 311.552, 147.240], ["M7", 311.552, 167.240], ["M7", 311.552, 187.240],
+  ["M7", 316.952, 7.283], ["M7", 316.952, 27.240], ["M7", 316.952, 47.240], ["M7", 316.952, 67.240],
+  ["M7", 316.952, 87.240], ["M7", 316.952, 107.240], ["M7", 316.952, 127.240], ["M7", 316.952, 147.240],
+  ["M7", 316.952, 167.240], ["M7", 316.952, 187.240], ["M7", 322.352, 7.283], ["M7", 322.352, 27.240],
   ["M7", 322.352, 47.240], ["M7", 322.352, 67.240], ["M7", 322.352, 87.240], ["M7", 322.352, 107.240],
   ["M7", 322.352, 127.240], ["M7", 322.352, 147.240], ["M7", 322.352, 167.240], ["M7", 322.352, 187.240],
-  ["M7", 327.752, 27.240], ["M7", 327.752, 47.240], ["M7", 327.752, 67.240], ["M7", 327.752, 87.240],
-  ["M7", 327.752, 107.240], ["M7", 327.752, 127.240], ["M7", 327.752, 147.240], ["M7", 327.752, 167.240],
-  ["M7", 327.752, 187.240], ["M7", 333.152, 27.240], ["M7", 333.152, 47.240], ["M7", 333.152, 67.240],
-  ["M7", 333.152, 87.240], ["M7", 333.152, 107.240], ["M7", 333.152, 127.240], ["M7", 333.152, 147.240],
-  ["M7", 333.152, 167.240], ["M7", 333.152, 187.240], ["M7", 338.552, 27.240], ["M7", 338.552, 47.240],
-  ["M7", 338.552, 67.240], ["M7", 338.552, 87.240], ["M7", 338.552, 107.240], ["M7", 338.552, 127.240],
-  ["M7", 338.552, 147.240], ["M7", 338.552, 167.240], ["M7", 338.552, 187.240], ["M7", 343.952, 27.240],
+  ["M7", 327.752, 7.283], ["M7", 327.752, 27.240], ["M7", 327.752, 47.240], ["M7", 327.752, 67.240],
+  ["M7", 327.752, 87.240], ["M7", 327.752, 107.240], ["M7", 327.752, 127.240], ["M7", 327.752, 147.240],
+  ["M7", 327.752, 167.240], ["M7", 327.752, 187.240], ["M7", 333.152, 7.283], ["M7", 333.152, 27.240],
+  ["M7", 333.152, 47.240], ["M7", 333.152, 67.240], ["M7", 333.152, 87.240], ["M7", 333.152, 107.240],
+  ["M7", 333.152, 127.240], ["M7", 333.152, 147.240], ["M7", 333.152, 167.240], ["M7", 333.152, 187.240],
+  ["M7", 338.552, 7.283], ["M7", 338.552, 27.240], ["M7", 338.552, 47.240], ["M7", 338.552, 67.240],
+  ["M7", 338.552, 87.240], ["M7", 338.552, 107.240], ["M7", 338.552, 127.240], ["M7", 338.552, 147.240],
+  ["M7", 338.552, 167.240], ["M7", 338.552, 187.240], ["M7", 343.952, 7.283], ["M7", 343.952, 27.240],
   ["M7", 343.952, 47.240], ["M7", 343.952, 67.240], ["M7", 343.952, 87.240], ["M7", 343.952, 107.240],
   ["M7", 343.952, 127.240], ["M7", 343.952, 147.240], ["M7", 343.952, 167.240], ["M7", 343.952, 187.240],
-  ["M7", 349.352, 27.240], ["M7", 349.352, 47.240], ["M7", 349.352, 67.240], ["M7", 349.352, 87.240],
-  ["M7", 349.352, 107.240], ["M7", 349.352, 127.240], ["M7", 349.352, 147.240], ["M7", 349.352, 167.240],
-  ["M7", 349.352, 187.240], ["M7", 354.752, 27.240], ["M7", 354.752, 47.240], ["M7", 354.752, 67.240],
-  ["M7", 354.752, 87.240], ["M7", 354.752, 107.240], ["M7", 354.752, 127.240], ["M7", 354.752, 147.240],
-  ["M7", 354.752, 167.240], ["M7", 354.752, 187.240], ["M7", 360.152, 27.240], ["M7", 360.152, 47.240],
-  ["M7", 360.152, 67.240], ["M7", 360.152, 87.240], ["M7", 360.152, 107.240], ["M7", 360.152, 127.240],
-  ["M7", 360.152, 147.240], ["M7", 360.152, 167.240], ["M7", 360.152, 187.240], ["M7", 365.552, 27.240],
+  ["M7", 349.352, 7.283], ["M7", 349.352, 27.240], ["M7", 349.352, 47.240], ["M7", 349.352, 67.240],
+  ["M7", 349.352, 87.240], ["M7", 349.352, 107.240], ["M7", 349.352, 127.240], ["M7", 349.352, 147.240],
+  ["M7", 349.352, 167.240], ["M7", 349.352, 187.240], ["M7", 354.752, 7.283], ["M7", 354.752, 27.240],
+  ["M7", 354.752, 47.240], ["M7", 354.752, 67.240], ["M7", 354.752, 87.240], ["M7", 354.752, 107.240],
+  ["M7", 354.752, 127.240], ["M7", 354.752, 147.240], ["M7", 354.752, 167.240], ["M7", 354.752, 187.240],
+  ["M7", 360.152, 7.283], ["M7", 360.152, 27.240], ["M7", 360.152, 47.240], ["M7", 360.152, 67.240],
+  ["M7", 360.152, 87.240], ["M7", 360.152, 107.240], ["M7", 360.152, 127.240], ["M7", 360.152, 147.240],
+  ["M7", 360.152, 167.240], ["M7", 360.152, 187.240], ["M7", 365.552, 7.283], ["M7", 365.552, 27.240],
   ["M7", 365.552, 47.240], ["M7", 365.552, 67.240], ["M7", 365.552, 87.240], ["M7", 365.552, 107.240],
   ["M7", 365.552, 127.240], ["M7", 365.552, 147.240], ["M7", 365.552, 167.240], ["M7", 365.552, 187.240],
-  ["M7", 370.952, 27.240], ["M7", 370.952, 47.240], ["M7", 370.952, 67.240], ["M7", 370.952, 87.240],
-  ["M7", 370.952, 107.240], ["M7", 370.952, 127.240], ["M7", 370.952, 147.240], ["M7", 370.952, 167.240],
-  ["M7", 370.952, 187.240], ["M7", 376.352, 27.240], ["M7", 376.352, 47.240], ["M7", 376.352, 67.240],
-  ["M7", 376.352, 87.240], ["M7", 376.352, 107.240], ["M7", 376.352, 127.240], ["M7", 376.352, 147.240],
-  ["M7", 376.352, 167.240], ["M7", 376.352, 187.240], ["M7", 381.752, 27.240], ["M7", 381.752, 47.240],
-  ["M7", 381.752, 67.240], ["M7", 381.752, 87.240], ["M7", 381.752, 107.240], ["M7", 381.752, 127.240],
-  ["M7", 381.752, 147.240], ["M7", 381.752, 167.240], ["M7", 381.752, 187.240],
+  ["M7", 370.952, 7.283], ["M7", 370.952, 27.240], ["M7", 370.952, 47.240], ["M7", 370.952, 67.240],
+  ["M7", 370.952, 87.240], ["M7", 370.952, 107.240], ["M7", 370.952, 127.240], ["M7", 370.952, 147.240],
+  ["M7", 370.952, 167.240], ["M7", 370.952, 187.240], ["M7", 376.352, 7.283], ["M7", 376.352, 27.240],
+  ["M7", 376.352, 47.240], ["M7", 376.352, 67.240], ["M7", 376.352, 87.240], ["M7", 376.352, 107.240],
+  ["M7", 376.352, 127.240], ["M7", 376.352, 147.240], ["M7", 376.352, 167.240], ["M7", 376.352, 187.240],
+  ["M7", 381.752, 7.283], ["M7", 381.752, 27.240], ["M7", 381.752, 47.240], ["M7", 381.752, 67.240],
+  ["M7", 381.752, 87.240], ["M7", 381.752, 107.240], ["M7", 381.752, 127.240], ["M7", 381.752, 147.240],
+  ["M7", 381.752, 167.240], ["M7", 381.752, 187.240],
 ]
 sources.VSS = [
   ["M7", 3.080, 17.240], ["M7", 3.080, 37.240], ["M7", 3.080, 57.240], ["M7", 3.080, 77.240],

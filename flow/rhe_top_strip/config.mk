@@ -8,9 +8,14 @@ export STRIP_TAKEN_SHARE = 0.03
 export STRIP_SHARE       = 0
 
 # The top's own cells keep their frozen places, and those of the south strip
-# are pressed into what is left of it and spread along the edge to at most
-# this share of its rows, the frame array's density in the first outline.
-export STRIP_PRESS_DENSITY = 0.40
+# are pressed into what is left of it and spread along the edge, as little
+# as they must, to at most this share of its rows. At 0.40 (the frame
+# array's density in the first outline) the fourth run's array ran 191 um
+# along the edge and its read missed setup by up to 75 ps after routing; at
+# 0.50 it runs 125 um, with its median at x 99 um against 161 um, nearer the
+# west channel that reads it. Pressed to 75 to 83% the tree's buffers could
+# not be legalized.
+export STRIP_PRESS_DENSITY = 0.50
 
 # PLACEMENT
 # Placement starts from the revision's floorplan, which eco/rhe_top_strip.tcl

@@ -1,3 +1,103 @@
+# SMALL GATED BRANCH LEAVES
+# Behind each frame array entry's gate the tree has a root and two leaf
+# BUFx6f for eight registers in bit columns along the edge. Pressed into the
+# narrowed strip, the array runs longer along the edge, and in the fourth run
+# one leaf net spanned 144 um (x 80 to 224) and 109 of its registers' clock
+# pins slewed to as much as 117 ps at TT after routing, against 60. The
+# first outline's widest passing leaves spanned some 67 um. A leaf net of a
+# gated branch whose registers span more than 60 um (half perimeter) is cut
+# in halves along the edge, as the top's register leaves are, and each part
+# gets a BUFx6f at its centre, driven from the net above the old leaf
+# buffer, so the stage count stays. Leaf buffers left without loads go.
+set block [ord::get_db_block]
+set split_span_limit [expr { round(60.0 * [$block getDbUnitsPerMicron]) }]
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set split_nets 0
+set split_buffers 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  set leaves {}
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    set units {}
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match clkbuf* [$inst getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend units [list [list $iterm] $x $y]
+      }
+    }
+    if { [llength $units] > 0 } {
+      lappend leaves [list $net $units]
+    }
+  }
+  foreach leaf $leaves {
+    lassign $leaf net units
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    # Registers straight on the gate's output stay there.
+    if { $driver eq {} || $driver eq $gate || ![string match clkbuf* [$driver getName]] } {
+      continue
+    }
+    set xs [lmap unit $units { lindex $unit 1 }]
+    set ys [lmap unit $units { lindex $unit 2 }]
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $split_span_limit } {
+      continue
+    }
+    set parent_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach cluster [register_clusters $units 16 $split_span_limit] {
+      set buffer [odb::dbInst_create $block $split_master "[$driver getName]_split$index"]
+      set cluster_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $cluster_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent_net
+      [$buffer findITerm Y] connect $cluster_net
+      foreach unit $cluster {
+        set iterm [lindex $unit 0 0]
+        $iterm disconnect
+        $iterm connect $cluster_net
+      }
+      set x [expr { round([::tcl::mathop::+ {*}[lmap unit $cluster { lindex $unit 1 }]] / double([llength $cluster])) }]
+      set y [expr { round([::tcl::mathop::+ {*}[lmap unit $cluster { lindex $unit 2 }]] / double([llength $cluster])) }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+      incr split_buffers
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if { [$iterm getInst] eq $driver || [string match clkload* [[$iterm getInst] getName]] } { continue }
+      set iterm
+    }]
+    if { [llength $loads] == 0 } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] ne $driver } {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr split_nets
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Small gated branch leaves: $split_nets leaf nets over [expr { $split_span_limit / double([$block getDbUnitsPerMicron]) }] um cut into $split_buffers BUFx6f"
+
 # SLICE GATE CLOCKS
 # Both slice load gates take their enable from ingress_tvalid under the same
 # input budget, so each gate's clock arrival sets its own check. In this
