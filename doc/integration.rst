@@ -62,8 +62,9 @@ The target reads each SDC back in a fresh ``sta`` with only the netlist, the
 Liberty and the SPEF, and fails unless it reads without a message and gives
 the writing session's worst setup and hold slack at every corner.
 
-The strip revision's routed database is built and has a sign-off run,
-which fails (see the README). Its views are not built yet.
+The strip revision's routed database is built and has a full sign-off
+run, which misses setup, hold and data slew (see the README); its views
+are written by the same target from that database.
 
 Outlines and pins
 -----------------
@@ -261,8 +262,12 @@ joins          a V7 array at every crossing with an M7 strap of the same net
 =============  ==============================================================
 
 The grid counts from the north edge, so the strip revision keeps it and loses
-only the joins below its new south edge. On the first outline there are 710
-VDD and 648 VSS joins. Inside the block, the top's M6 straps join each
+only the joins below its new south edge. A join lies where a chip strap
+overlaps a top strap; where the top's M7 strap ends under the chip's strap,
+as the revision's do 1.08 um above its south edge, the join sits in the
+overlap. Both outlines have 710 VDD and 648 VSS joins. The revision's M6
+straps keep the first outline's lattice, so each partition's joins are the
+same in both outlines. Inside the block, the top's M6 straps join each
 partition's M5 pins every 5.4 um along them (465 VDD and 480 VSS joins a
 copy, taken over ``u_partition2``).
 
@@ -275,6 +280,8 @@ typical-only, so every figure here is an estimate.
 level      share  VDD              VSS              run
 =========  =====  ===============  ===============  =======================
 top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off, ``244b364``
+strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off, fifth
+                                                    run
 partition  1%     1.37% (9.6 mV)   1.42% (9.9 mV)   partition database of
                                                     ``773bd25``
 partition  1%     0.667% (4.7 mV)  0.591% (4.1 mV)  own check, each SRAM

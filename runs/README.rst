@@ -46,4 +46,7 @@ strip, M2 and M4 held    c6392b7  routed        -62   -1,975  -49   0         0 
 strip, gate clocks       9952692  global route  -3.2  -5.8    +5.1  0         --     --        strip_fourth
 strip, gate clocks       9952692  routed        -75   -1,195  -39   0         0      --        strip_fourth
 strip, ECO full route    4ca347c  sign-off      -42   -899    -22   0         0      4,276     strip_fourth
+strip, centred press     97be8a7  global route  -23   -41     +5.0  0         --     --        strip_fifth
+strip, centred press     97be8a7  routed        -38   -718    -47   0         0      --        strip_fifth
+strip, lattice kept      97be8a7  sign-off      -58   -1,472  -5.5  0         0      4,201     strip_fifth
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
-![South-strip revision after its ECO round of 4ca347c: the strip's long runs on M6 and M7 over partition 0](runs/images/rhe_top_strip_route.png)
+![South-strip revision after the ECO round of its fifth run: the frame array in the west half of the narrowed strip, as in the first outline](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
@@ -21,15 +21,14 @@ SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
 stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
 run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
-The south-strip revision now runs through its ECO round and a full
-sign-off run (`runs/strip_fourth.rst`, commit `4ca347c`), which ends
-SIGNOFF FAIL: setup -42.5 ps at SS, hold -22.3 ps at FF, clock slew
-116.9 ps at TT, data pins over the slew limit (12 at SS, 34 at FF) and
-2.075% VDD drop. Its
-pins, logic and equivalence with the RTL pass. Every miss comes from the
-frame array's spread along the narrowed strip and is listed in
-`signoff/pending`. The revision is not signed off, its hand-off views are
-not built, and release 1.0 is not tagged.
+The south-strip revision's fifth run (`runs/strip_fifth.rst`) keeps the
+first outline's grid lattice and presses the frame array to the west half
+of the narrowed strip. Its full sign-off run passes IR drop (1.86% VDD),
+clock slew, pins, logic, DRC and LVS and equivalence with the RTL, and
+misses setup by 58.5 ps at SS (the ingress slice's select into the SRAM
+write data, through a buffer chain in the west column), hold by 5.5 ps at
+FF (two endpoints) and the data slew limit on 15 pins at SS. Those misses
+are listed in `signoff/pending`, so the revision is not signed off.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
 partition's database are frozen at commit `a474fc3`. The top's netlist is
@@ -78,8 +77,8 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | SIGNOFF FAIL: setup -42.5 ps at SS (60 endpoints, TNS -899 ps), hold -22.3 ps at FF, clock slew 116.9 ps at TT, IR 2.075% VDD and 1.82% VSS; port skew 45.6 ps; 0 DRC markers; die 72,272 um2; 253.4 mW; idle 5.8% | strip sign-off, `4ca347c` |
-| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, kept edges unchanged) | `make strip-pins`, `4ca347c` |
+| strip revision | signed off with the same limits | SIGNOFF OPEN, not signed off: setup -58.5 ps at SS (81 endpoints, TNS -1,472 ps), hold -5.5 ps at FF (2 endpoints), 15 data pins over the slew limit at SS; pass: clock slew 57.9 ps at TT, IR 1.86% VDD and 1.51% VSS, port skew 41.5 ps at SS, DRC and LVS, frozen logic and pins; die 72,272 um2; 253.0 mW; idle 5.8% | strip sign-off, fifth run, `97be8a7` |
+| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, kept edges unchanged) | `make strip-pins`, `97be8a7` |
 | equivalence with the RTL | both top netlists | pass: the `rtl` check of each revision's sign-off run proves every output, register, clock, reset and macro input of its final netlist equal to the RTL, and `equiv` proves the same against the frozen synthesized netlist | top and strip sign-off |
 
 ## Build and test
@@ -141,12 +140,19 @@ output; point it at a cache folder with a link if you like.
   its own tree hook, and its ECO round takes eight hold rounds and routes
   every net globally again (`runs/strip_fourth.rst`). Its sign-off run
   fails on setup, hold, clock and data slew and VDD drop, all on or beside
-  the frame array, whose cells are spread along the narrowed strip; the
-  own port-skew check fails by one register (54.8 ps) and flat timing with
-  the sign-off misses. The next attempt is a denser press of the array.
-  The revision's levels check read the partition's `--release` run of the
-  same session and failed on its `tool:` row. Its hand-off views are not
-  built, and release 1.0 is not tagged.
+  the frame array, whose cells are spread along the narrowed strip
+  (`runs/strip_fourth.rst`). The fifth run (`runs/strip_fifth.rst`) keeps
+  the first outline's M6 strap lattice, which the top's grid script had
+  moved by 0.54 um over every partition (VDD drop 2.075% there, 1.86% with
+  the lattice kept), presses the strip's cells at 50% centred on their
+  frozen places (frame array median x 99 um against 161 um), and cuts the
+  array's wide gated clock leaves. IR, clock slew and the own port-skew
+  check now pass. Setup (-58.5 ps), hold (-5.5 ps) and data slew (15 pins)
+  still miss, now in the west column: the revision removes every buffer of
+  the frozen top, and the repair strung the slice's select to the ingress
+  SRAMs through a chain of six BUFx24, and the ECO round's hold cells and
+  full reroute took setup from -37.8 ps at the final stage to -58.5 ps. The
+  next attempt would keep the frozen top's buffers outside the strip.
 - `signoff run --release` was run on the partition and the first outline:
   both end SIGNOFF FAIL, the partition on its `tool:` row (ir) and the top
   on its levels check, which reads the partition's verdict.
@@ -179,4 +185,6 @@ output; point it at a cache folder with a link if you like.
   `773bd25` and `244b364`) are built: GDS, LEF, Liberty and SPEF at SS, TT
   and FF, the netlist and an SDC for each mode. Each SDC, read back with
   only the views, gives the writing session's worst slack at every corner.
-  The strip revision's views are not built (see the strip revision above).
+  The strip revision's views are built by `make handoff-rhe_top_strip`
+  from its fifth run's database; their read-back figures are in
+  `runs/strip_fifth.rst` once that target has run on it.
