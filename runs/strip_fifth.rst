@@ -169,3 +169,25 @@ Keep the frozen top's buffers, repair and hold cells outside the strip,
 and remove and rebuild only those of the strip's cells, so that the west
 column keeps the buffering that closed in the first outline. That was not
 run.
+
+Hand-off views
+--------------
+
+``make handoff-rhe_top_strip`` wrote the revision's GDS, database, LEF,
+netlist, Liberty and SPEF at SS, TT and FF, and an SDC for each mode, from
+this database. Each SDC, read back in a fresh ``sta`` with only the views,
+gave the writing session's worst slack (ps):
+
+=====  ========  ==============  ==============
+mode   corner    setup           hold
+=====  ========  ==============  ==============
+func   SS        -58.5           +9.1
+func   TT        +104.7          +1.8
+func   FF        +164.1          -5.5
+shift  SS        +797.5          +23.4
+shift  TT        +863.2          +13.6
+shift  FF        +897.4          +5.1
+=====  ========  ==============  ==============
+
+The shift mode's hold at FF reads +5.1 ps here and -5.5 ps in the sign-off
+run, on the same database; the cause of the difference was not looked into.

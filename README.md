@@ -112,6 +112,28 @@ output; point it at a cache folder with a link if you like.
 | `scripts/` | own checks and flow utilities |
 | `runs/` | run records, pictures and the runs table |
 
+## Release 1.0
+
+Tag `v1.0` marks the commit that records this section. The design is **not
+signed off** at that tag, and the tag is a release with its misses listed,
+after five runs of the strip revision, each with its causes found and its
+fixes stated in its record (`runs/strip_first.rst` to
+`runs/strip_fifth.rst`). At the tag:
+
+- The partition ends SIGNOFF OPEN on one `tool:` row (its static drop, see
+  below); the first outline ends SIGNOFF OPEN only on its levels check,
+  which reads the partition's verdict; the strip revision ends SIGNOFF OPEN
+  on setup (-58.5 ps), hold (-5.5 ps), data slew (15 pins) and levels.
+- `signoff run --release` on each configuration, which allows nothing open:
+  the partition ends SIGNOFF FAIL on its ir item (28 passed), the first
+  outline SIGNOFF FAIL on levels (29 passed), and the strip revision
+  SIGNOFF FAIL on slack, electrical and levels (29 passed).
+- Hand-off views of all three levels build with `make handoff`.
+- `make signoff` as one command from a clean checkout has not been run to
+  its end: its parts were run one at a time (`runs/clean_rebuild.rst` for
+  the partition and the first outline; the strip revision's stages, own
+  checks and sign-off as recorded in `runs/strip_fifth.rst`).
+
 ## Open items and deviations
 
 - The top's first slice gate's enable closed in the ECO round of `244b364`,
@@ -153,9 +175,6 @@ output; point it at a cache folder with a link if you like.
   SRAMs through a chain of six BUFx24, and the ECO round's hold cells and
   full reroute took setup from -37.8 ps at the final stage to -58.5 ps. The
   next attempt would keep the frozen top's buffers outside the strip.
-- `signoff run --release` was run on the partition and the first outline:
-  both end SIGNOFF FAIL, the partition on its `tool:` row (ir) and the top
-  on its levels check, which reads the partition's verdict.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
@@ -185,6 +204,7 @@ output; point it at a cache folder with a link if you like.
   `773bd25` and `244b364`) are built: GDS, LEF, Liberty and SPEF at SS, TT
   and FF, the netlist and an SDC for each mode. Each SDC, read back with
   only the views, gives the writing session's worst slack at every corner.
-  The strip revision's views are built by `make handoff-rhe_top_strip`
-  from its fifth run's database; their read-back figures are in
-  `runs/strip_fifth.rst` once that target has run on it.
+  The strip revision's views (`make handoff-rhe_top_strip`) are built from
+  its fifth run's database (`97be8a7`), and its SDCs read back with the
+  writing session's slack at every corner (func: setup -58.5 ps at SS, hold
+  -5.5 ps at FF, the sign-off misses).
