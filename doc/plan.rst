@@ -518,8 +518,12 @@ Kept, moved and redone
      - none in either outline
    * - south pins (134)
      - moved up by exactly 5.94 um, with the same x, order and layer (M5)
-   * - clock tree, repair, hold and port buffers
+   * - clock tree buffers and dummy loads
      - removed and built again by the flow
+   * - repair and hold buffers in the south strip
+     - removed; the flow's repair and ECO round add their own
+   * - repair and hold buffers outside the strip, and port buffers
+     - kept with their sizes, placed again with the other cells
    * - the top's own standard cells
      - kept at their frozen places, the south strip's pressed into its
        remaining rows and spread along the edge, then placed again from
@@ -534,8 +538,13 @@ Kept, moved and redone
    * - routing and fill
      - removed
 
-The port buffers go with the others because the timing-driven global
-placement removes buffers before it buffers the ports again.
+The kept buffers keep the buffering that closed in the first outline. With
+every buffer removed (the fifth run), the repair strung the ingress slice's
+select to the ingress SRAMs along the west column through a chain of six
+BUFx24, and setup missed by 58.5 ps there, outside the strip. The
+timing-driven global placement removes buffers before it places, so the
+strip script marks the kept ones dont_touch and a hook after global
+placement clears the mark; the place stage buffers no port again.
 
 South strip
 ~~~~~~~~~~~

@@ -77,36 +77,9 @@ foreach net [$block getNets] {
 }
 pdngen -ripup
 
-# CLOCK TREE AND BUFFERS
-# The tree's dummy loads go, and so does every buffer, because the flow
-# builds the tree, repair, hold and port buffers again. remove_buffers
-# without a list takes them all, the tree's too. Logic and clock gates, ties
-# and registers stay with their sizes.
-set loads 0
-foreach inst [$block getInsts] {
-  if { [string match clkload* [$inst getName]] } {
-    odb::dbInst_destroy $inst
-    incr loads
-  }
-}
-set before [llength [$block getInsts]]
-remove_buffers
-set left 0
-foreach inst [$block getInsts] {
-  if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-    incr left
-  }
-}
-if { $left > 0 } {
-  utl::error FLW 932 "$left buffers are left after remove_buffers"
-}
-puts "Clock tree and buffers: $loads dummy loads and [expr { $before - [llength [$block getInsts]] }] buffers removed"
-
-# TOP CELLS
-# Partitions and SRAMs stay FIRM where they are. The top's own cells start
-# from their frozen places, and global placement refines them from there.
-# Placed afresh from the middle of the core, the frame array left the strip
-# for the channel crossing, where detailed route did not converge.
+# SOUTH STRIP
+# The top of the frozen south strip's density blockage bounds the cells that
+# are pressed into what is left of it.
 set strip_top 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -117,6 +90,102 @@ foreach blockage [$block getBlockages] {
 if { $strip_top <= $core_ly } {
   utl::error FLW 933 "no south strip blockage reaches above the new core edge"
 }
+
+# CLOCK TREE AND BUFFERS
+# The tree's buffers and dummy loads go, because the flow builds the tree
+# again. Of the data buffers (repair, hold and port buffers), those in the
+# south strip go too, as its cells are pressed and placed again; the rest
+# stay, with their sizes, so that the top outside the strip keeps the
+# buffering that closed in the first outline. With every buffer removed (the
+# fifth run), the repair strung the ingress slice's head_slot select along
+# the west column through six BUFx24, and setup missed by 58.5 ps there,
+# outside the strip. The port buffers stay on every edge, so the place stage
+# buffers no port again (DONT_BUFFER_PORTS in the revision's config). Kept
+# buffers are marked dont_touch, which the remove_buffers of the
+# timing-driven global placement respects; flow/rhe_top_strip/place_release.tcl
+# clears the mark after global placement, so the repair may size them.
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    utl::error FLW 934 "[$inst getName] is dont_touch in the frozen top; the revision uses the mark for its kept buffers"
+  }
+}
+set loads 0
+foreach inst [$block getInsts] {
+  if { [string match clkload* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+    incr loads
+  }
+}
+proc strip_is_buffer { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+array set classes { tree 0 strip 0 port 0 kept 0 }
+set removed {}
+set kept {}
+foreach inst [$block getInsts] {
+  if { ![strip_is_buffer $inst] } {
+    continue
+  }
+  set clock 0
+  set port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK" } {
+      set clock 1
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      set port 1
+    }
+  }
+  lassign [$inst getLocation] x y
+  if { $clock } {
+    incr classes(tree)
+    lappend removed [$inst getName]
+  } elseif { $port } {
+    incr classes(port)
+    lappend kept $inst
+  } elseif { $y < $strip_top } {
+    incr classes(strip)
+    lappend removed [$inst getName]
+  } else {
+    incr classes(kept)
+    lappend kept $inst
+  }
+}
+proc strip_left_buffers { names } {
+  set left {}
+  foreach name $names {
+    if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+      lappend left $name
+    }
+  }
+  return $left
+}
+# The kept ones are marked first, and remove_buffers then takes the others.
+# It leaves those whose removal would join a kept buffer's net to another
+# (9 on the frozen top: clock port buffers and buffers next to kept ones);
+# they stay, and are listed.
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set before [llength [$block getInsts]]
+remove_buffers
+set left [strip_left_buffers $removed]
+foreach name $left {
+  puts "Left by remove_buffers, kept: $name"
+}
+puts "Clock tree and buffers: $loads dummy loads and [expr { $before - [llength [$block getInsts]] }] buffers\
+ removed ($classes(tree) of the tree, $classes(strip) of the strip's data); $classes(port) port buffers and\
+ $classes(kept) data buffers outside the strip kept, [llength $left] others left"
+
+# TOP CELLS
+# Partitions and SRAMs stay FIRM where they are. The top's own cells start
+# from their frozen places, and global placement refines them from there.
+# Placed afresh from the middle of the core, the frame array left the strip
+# for the channel crossing, where detailed route did not converge.
 set strip_cells {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {

@@ -23,7 +23,13 @@ export STRIP_PRESS_DENSITY = 0.50
 # spreads cells without their pins nor places pins. The frozen netlist has
 # its scan chains, so they are not stitched again.
 export FLOORPLAN_DEF         = $(RESULTS_DIR)/2_floorplan.def
-export POST_GLOBAL_PLACE_TCL =
+
+# The floorplan keeps the frozen top's port buffers and its data buffers
+# outside the strip, marked dont_touch so that the timing-driven placement
+# keeps them too; the hook clears the mark after it. No port is buffered
+# again.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rhe_top_strip/place_release.tcl
+export DONT_BUFFER_PORTS     = 1
 
 # Global placement refines the floorplan's cell places. Started from the
 # middle of the core, it pulled 1,269 frame array cells out of the strip into
@@ -57,3 +63,4 @@ export ECO_HOLD_ROUNDS = 8
 # 1,900 cells had changed, so every net is routed globally again, with this
 # revision's own hook.
 export ECO_FULL_GLOBAL_ROUTE = 1
+
