@@ -228,7 +228,8 @@ and what followed are below. Results name the revision's run records.
        at global route. The strip keeps the first outline's density cap
        rather than a lower one.
      - revision sign-off, ``slack``
-     - not run yet: the revision is built to its floorplan only
+     - fail: setup -48.4 ps at SS on the frame array's lookup into the
+       link ports (sixth run, ``runs/strip_sixth.rst``)
    * - S-2
      - The strip's density cap was written once as 70% of the placement
        density (42%) and once as 70% outright. At 42% the frame array would
@@ -239,7 +240,9 @@ and what followed are below. Results name the revision's run records.
        density), now stated so in the plan. The bins are judged after the
        tree against 90%.
      - revision placement and global route
-     - not run yet: the revision is built to its floorplan only
+     - pass: the strip's bins hold 48 to 60% of their rows after
+       placement (``runs/strip_fifth.rst``), and global route has no
+       overflow (fifth and sixth runs)
    * - S-3
      - Signing off with the top's limits would fail on the outline if the
        limits held the die's exact size.
@@ -247,7 +250,7 @@ and what followed are below. Results name the revision's run records.
      - None needed. The limits hold the die area as a maximum (75,000 um2),
        which both outlines meet (74,577 and 72,273 um2).
      - revision sign-off, ``goals``
-     - not run yet: the revision is built to its floorplan only
+     - pass: 72,272 um2 (sixth run)
    * - S-4
      - The plan named only the sign-off run, the frozen check and the pin
        compare for the revision, while the exit criteria also need its idle
@@ -258,7 +261,9 @@ and what followed are below. Results name the revision's run records.
        on the first outline's, and its sign-off run includes ``equiv`` and
        ``rtl``.
      - ``make signoff``
-     - not run yet: the revision is built to its floorplan only
+     - run: ``make rhe_top_strip-signoff`` ran the sign-off, the pin
+       check and every own script on the sixth run; ``make signoff`` as
+       one command from a clean checkout was not run
    * - S-5
      - The frozen check compares every pin shape but the south pins'. The
        supply pins are the M7 straps, which the new grid shortens by 5.94 um
@@ -267,7 +272,7 @@ and what followed are below. Results name the revision's run records.
      - The frozen check's ``pins`` item judges signal pins; the supply
        straps are checked by the grid and IR checks of the revision.
      - revision sign-off, ``frozen``
-     - not run yet: the revision is built to its floorplan only
+     - pass: ``frozen``, ``grid`` and ``ir`` (sixth run)
    * - S-6
      - The plan's flow table runs fill and extraction before the ECO round,
        so cells that the ECO adds find no free site, and the revision starts
@@ -275,10 +280,13 @@ and what followed are below. Results name the revision's run records.
      - moderate
      - No change. The ECO round removes the fill, edits, routes and fills
        again, then extracts and streams the GDS, as in the first outline.
-       The revision removes every buffer and hold cell of the frozen round
-       before it places again, so its own round starts from its own route.
+       The revision removes the fill and routes of the frozen round, the
+       tree, and the repair and hold buffers in the strip; outside the
+       strip it keeps the frozen round's buffers and hold cells, and its
+       own round adds to them after its own route.
      - revision ECO round
-     - not run yet: the revision is built to its floorplan only
+     - run: the sixth run's round added 799 delay cells after its own
+       route (``runs/strip_sixth.rst``)
    * - S-7
      - The revision's die starts at y = 5.94 um. A LEF drawn from the die's
        lower-left corner puts every kept pin 5.94 um lower than in the first

@@ -49,4 +49,8 @@ strip, ECO full route    4ca347c  sign-off      -42   -899    -22   0         0 
 strip, centred press     97be8a7  global route  -23   -41     +5.0  0         --     --        strip_fifth
 strip, centred press     97be8a7  routed        -38   -718    -47   0         0      --        strip_fifth
 strip, lattice kept      97be8a7  sign-off      -58   -1,472  -5.5  0         0      4,201     strip_fifth
+strip, buffers kept      6fa84e7  placement     -25   --      --    --        --     --        strip_sixth
+strip, buffers kept      6fa84e7  global route  -23   -37     +5.2  0         --     --        strip_sixth
+strip, buffers kept      6fa84e7  routed        -53   -1,310  -37   0         0      --        strip_sixth
+strip, buffers kept      6fa84e7  sign-off      -48   -458    -1.9  0         0      4,109     strip_sixth
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

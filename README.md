@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
-![South-strip revision after the ECO round of its fifth run: the frame array in the west half of the narrowed strip, as in the first outline](runs/images/rhe_top_strip_route.png)
+![South-strip revision after the ECO round of its sixth run (6fa84e7): the frame array in the west half of the narrowed strip, as in the first outline](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
@@ -21,14 +21,16 @@ SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
 stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
 run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
-The south-strip revision's fifth run (`runs/strip_fifth.rst`) keeps the
-first outline's grid lattice and presses the frame array to the west half
-of the narrowed strip. Its full sign-off run passes IR drop (1.86% VDD),
-clock slew, pins, logic, DRC and LVS and equivalence with the RTL, and
-misses setup by 58.5 ps at SS (the ingress slice's select into the SRAM
-write data, through a buffer chain in the west column), hold by 5.5 ps at
-FF (two endpoints) and the data slew limit on 15 pins at SS. Those misses
-are listed in `signoff/pending`, so the revision is not signed off.
+The south-strip revision's sixth run (`runs/strip_sixth.rst`, `6fa84e7`)
+keeps the frozen top's buffers outside the strip, the first outline's grid
+lattice, and the frame array in the west half of the narrowed strip. Its
+full sign-off run passes IR drop (1.86% VDD), pins, logic, DRC and LVS and
+equivalence with the RTL, and misses setup by 48.4 ps at SS (the frame
+array's lookup into the link ports), hold by 1.9 ps at FF (one endpoint),
+the data slew limit on 18 pins at SS (worst 622 ps), the clock slew limit
+on one pin (61.1 ps at TT) and the port skew bar on one register (54.4 ps
+at SS). Those misses are listed in `signoff/pending`, so the revision is
+not signed off.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
 partition's database are frozen at commit `a474fc3`. The top's netlist is
@@ -77,8 +79,8 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | SIGNOFF OPEN, not signed off: setup -58.5 ps at SS (81 endpoints, TNS -1,472 ps), hold -5.5 ps at FF (2 endpoints), 15 data pins over the slew limit at SS; pass: clock slew 57.9 ps at TT, IR 1.86% VDD and 1.51% VSS, port skew 41.5 ps at SS, DRC and LVS, frozen logic and pins; die 72,272 um2; 253.0 mW; idle 5.8% | strip sign-off, fifth run, `97be8a7` |
-| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, kept edges unchanged) | `make strip-pins`, `97be8a7` |
+| strip revision | signed off with the same limits | SIGNOFF OPEN, not signed off: setup -48.4 ps at SS (31 endpoints, TNS -458 ps), hold -1.9 ps at FF (1 endpoint), 18 data pins over the slew limit at SS (worst 622 ps), clock slew 61.1 ps at TT on 1 pin, port skew 54.4 ps at SS on 1 register (own check 50.1 ps); flat timing -48.4 ps setup, -11.5 ps hold at FF; pass: IR 1.86% VDD and 1.51% VSS, DRC and LVS, frozen logic and pins; die 72,272 um2; 252.7 mW; idle 5.9% (6.35 against 107.15 mW) | strip sign-off and `make rhe_top_strip-signoff`, sixth run, `6fa84e7` |
+| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, 873 kept pins unchanged) | `make strip-pins`, `6fa84e7` |
 | equivalence with the RTL | both top netlists | pass: the `rtl` check of each revision's sign-off run proves every output, register, clock, reset and macro input of its final netlist equal to the RTL, and `equiv` proves the same against the frozen synthesized netlist | top and strip sign-off |
 
 ## Build and test
@@ -133,6 +135,9 @@ fixes stated in its record (`runs/strip_first.rst` to
   its end: its parts were run one at a time (`runs/clean_rebuild.rst` for
   the partition and the first outline; the strip revision's stages, own
   checks and sign-off as recorded in `runs/strip_fifth.rst`).
+- After the tag, the strip revision's sixth run (`6fa84e7`) replaced the
+  fifth as its database, with the figures in the table above; the release
+  runs were not repeated on it.
 
 ## Open items and deviations
 
@@ -174,7 +179,15 @@ fixes stated in its record (`runs/strip_first.rst` to
   the frozen top, and the repair strung the slice's select to the ingress
   SRAMs through a chain of six BUFx24, and the ECO round's hold cells and
   full reroute took setup from -37.8 ps at the final stage to -58.5 ps. The
-  next attempt would keep the frozen top's buffers outside the strip.
+  sixth run (`runs/strip_sixth.rst`, `6fa84e7`) keeps the frozen top's port
+  buffers and its data buffers outside the strip: setup at placement
+  -25.4 ps against -402.2 ps, and at sign-off -48.4 ps (31 endpoints)
+  against -58.5 ps, now on the frame array's lookup into the link ports,
+  behind the ECO round's load-splitting buffers; hold -1.9 ps. Data slew
+  (link port 1's skid inputs, 622 ps), one clock pin (61.1 ps) and one port
+  register's skew (54.4 ps) miss. Two trials of a last ECO on the routed
+  database, which routed only the changed nets, fixed the slew and hold but
+  lost setup (-63.4 and -69.2 ps); they were not kept.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
@@ -205,6 +218,7 @@ fixes stated in its record (`runs/strip_first.rst` to
   and FF, the netlist and an SDC for each mode. Each SDC, read back with
   only the views, gives the writing session's worst slack at every corner.
   The strip revision's views (`make handoff-rhe_top_strip`) are built from
-  its fifth run's database (`97be8a7`), and its SDCs read back with the
-  writing session's slack at every corner (func: setup -58.5 ps at SS, hold
-  -5.5 ps at FF, the sign-off misses).
+  its sixth run's database (`6fa84e7`), and its SDCs read back with the
+  writing session's slack at every corner (func: setup -48.4 ps at SS, hold
+  -1.9 ps at FF, the sign-off misses; shift hold at FF reads +2.8 ps there
+  against -1.9 ps in the sign-off run, for a cause not looked into).
