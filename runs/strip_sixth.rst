@@ -119,7 +119,12 @@ and the scan shift of every chain pass. The idle ratio passes at 5.9%
 clk_core port register at 50.1 ps from the mean at SS. Flat timing fails:
 -48.4 ps setup at SS (the sign-off miss) and -11.5 ps hold at FF (TNS
 -256 ps), where the sign-off run reads -1.9 ps; the boundary paths hold
-(+5.5 ps at FF). The cause of the difference in hold was not looked into.
+(+5.5 ps at FF). Its worst hold path is an input port, ``ingress_tkeep[43]``,
+to a slice register through two delay cells: the flat run counts the input
+delay from a clock arrival of 377.7 ps, the sign-off run from 393.2 ps (the
+SDC takes its port reference from the clock arrivals of the view it is read
+with), and with the same data path the sign-off run reads +3.8 ps there.
+Why the two views give different references was not looked into.
 
 Hand-off views
 --------------
