@@ -459,16 +459,20 @@ power-sources:
 # The top's south-strip outline, made from the frozen top's ECO'd routed
 # database: eco/rhe_top_strip.tcl writes its floorplan, the stages from
 # placement on run on it in a work folder of its own with the top's settings,
-# and the top's ECO round ends it. Its config includes the top's and
+# then the top's ECO round and a last ECO of the revision's own. Its config includes the top's and
 # overrides some of its sections, so each key covers the stage's section of
 # both configs and the hooks they name. The floorplan's key takes the frozen
 # database by content, not the top's ECO key, so that a change of the ECO
 # script that leaves the frozen top as it is does not run the revision again.
-STRIP_CONFIGS := --config flow/rhe_top/config.mk --config flow/rhe_top_strip/config.mk
-STRIP_SCRIPT  := $(CURDIR)/eco/rhe_top_strip.tcl
-STRIP_START   ?= $(TOP_ECO_DIR)/6_final.odb
-STRIP_ECO_DIR := $(BUILD_DIR)/rhe_top_strip/eco
-STRIP_STAGES  := place cts route final
+STRIP_CONFIGS    := --config flow/rhe_top/config.mk --config flow/rhe_top_strip/config.mk
+STRIP_SCRIPT     := $(CURDIR)/eco/rhe_top_strip.tcl
+STRIP_FIX_SCRIPT  := $(CURDIR)/eco/rhe_top_strip_fix.tcl
+STRIP_HOLD_SCRIPT := $(CURDIR)/eco/rhe_top_strip_hold.tcl
+STRIP_FIX_SCRIPTS := $(STRIP_FIX_SCRIPT) $(STRIP_HOLD_SCRIPT) $(CURDIR)/eco/rhe_top_strip_route.tcl
+STRIP_START      ?= $(TOP_ECO_DIR)/6_final.odb
+STRIP_ROUND_DIR  := $(BUILD_DIR)/rhe_top_strip/round
+STRIP_ECO_DIR    := $(BUILD_DIR)/rhe_top_strip/eco
+STRIP_STAGES     := place cts route final
 
 .PHONY: rhe_top_strip-floorplan
 rhe_top_strip-floorplan: rhe_top-eco
@@ -501,18 +505,38 @@ endef
 
 $(foreach stage,$(STRIP_STAGES),$(eval $(call strip_stage_rule,$(stage))))
 
-.PHONY: rhe_top_strip-eco
-rhe_top_strip-eco: rhe_top_strip-final
-	@mkdir -p $(STRIP_ECO_DIR)/logs
+.PHONY: rhe_top_strip-round
+rhe_top_strip-round: rhe_top_strip-final
+	@mkdir -p $(STRIP_ROUND_DIR)/logs
 	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections FINISH \
 	    --previous $(call keys,rhe_top_strip)/final --extra '$(DONT_USE_CELLS)' \
 	    --files $(TOP_ECO_SCRIPT)) || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_top_strip)/round 2>/dev/null)" ]; then \
+	  echo "rhe_top_strip round: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_top_strip)/round; \
+	  ECO_DIR=$(STRIP_ROUND_DIR) $(call orfs,rhe_top_strip,eco) LOG_DIR=$(STRIP_ROUND_DIR)/logs \
+	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  echo $$key > $(call keys,rhe_top_strip)/round; \
+	fi
+
+# The last ECO works on the round's routed, extracted database and routes
+# only the nets that it changes, then adds delay cells where its own
+# extraction reads hold under the margin, in a second, smaller pass.
+.PHONY: rhe_top_strip-eco
+rhe_top_strip-eco: rhe_top_strip-round
+	@mkdir -p $(STRIP_ECO_DIR)/logs
+	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections 'LAST ECO' \
+	    --previous $(call keys,rhe_top_strip)/round --extra '$(DONT_USE_CELLS)' \
+	    --files $(STRIP_FIX_SCRIPTS)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_top_strip)/eco 2>/dev/null)" ]; then \
 	  echo "rhe_top_strip eco: up to date ($$key)"; \
 	else \
 	  rm -f $(call keys,rhe_top_strip)/eco; \
-	  ECO_DIR=$(STRIP_ECO_DIR) $(call orfs,rhe_top_strip,eco) LOG_DIR=$(STRIP_ECO_DIR)/logs \
-	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  FIX_DIR=$(STRIP_ECO_DIR) $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ROUND_DIR) \
+	    LOG_DIR=$(STRIP_ECO_DIR)/logs RUN_SCRIPT=$(STRIP_FIX_SCRIPT) RUN_LOG_NAME_STEM=6_fix run && \
+	  FIX_DIR=$(STRIP_ECO_DIR) $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ECO_DIR) \
+	    LOG_DIR=$(STRIP_ECO_DIR)/logs RUN_SCRIPT=$(STRIP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=6_fix_hold run && \
 	  $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ECO_DIR) OBJECTS_DIR=$(STRIP_ECO_DIR)/objects \
 	    LOG_DIR=$(STRIP_ECO_DIR)/logs do-gds && \
 	  echo $$key > $(call keys,rhe_top_strip)/eco; \

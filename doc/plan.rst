@@ -657,9 +657,14 @@ route      tree                           the top's route settings, half   8
                                           of M2 and M4 held back in the
                                           strip
 final      route                          fill, extraction, GDS            8
-eco        final                          the top's ECO script, with       8
+round      final                          the top's ECO script, with       8
                                           eight hold rounds and a full
                                           global route
+eco        round                          the revision's last ECO: fixes   8
+                                          on the round's extracted
+                                          wires, only their nets routed
+                                          again, then a second pass for
+                                          hold; GDS
 =========  =============================  ===============================  =======
 
 Both slice load gates take their enable from ``ingress_tvalid`` under the
@@ -671,6 +676,30 @@ within 10 ps, and after the top's repair it removes the buffers that the
 repair left on the enables' paths. The ECO round routes every net globally
 again with the revision's own route settings, because its incremental
 global route did not end after the round had changed some 1,900 cells.
+
+The round routes every net again, so what it leaves over is seen only on
+its own extraction, and in the sixth run that was a few paths and pins
+rather than a class. The last ECO (``eco/rhe_top_strip_fix.tcl``) reads the
+round's wires and treats each item where it lies:
+
+* a register at the end of a path under ``FIX_SETUP_PS`` gets its clock
+  later by BUFx2 stages in front of its clock pin, while the paths that it
+  launches keep ``FIX_LAUNCH_KEEP_PS`` and its hold keeps
+  ``FIX_HOLD_KEEP_PS``; port registers keep their clocks, because of the
+  port skew bar,
+* a register that launches such a path from the end of a chain of
+  single-load clock buffers loses stages of that chain under the same
+  bounds, and stays within ``FIX_PORT_SKEW_PS`` of the mean clock arrival,
+* a long data net over the slew limit gets repeaters every
+  ``FIX_REPEAT_UM`` along the channel between the partition rows, which is
+  where the router takes it, and a gate's long net a BUFx6f at its output,
+* a clock pin over ``FIX_CLOCK_SLEW_PS`` at SS, or a port register more than
+  ``FIX_PORT_SKEW_PS`` after the mean, has its tree buffers sized up, with
+  the buffers that share their input, and
+* hold ends under ``FIX_HOLD_PS`` get delay cells, before its route and
+  again on its own extraction (``eco/rhe_top_strip_hold.tcl``).
+
+Only new, resized or moved cells move, and only their nets are routed again.
 
 The grid is built by the top's own script, whose strap offsets count from
 the core's edge. The edge rose by 5.94 um, which is no multiple of the M6

@@ -64,3 +64,21 @@ export ECO_HOLD_ROUNDS = 8
 # revision's own hook.
 export ECO_FULL_GLOBAL_ROUTE = 1
 
+
+# LAST ECO
+# The round routes every net again, so what it leaves is seen only on its
+# own route. The last ECO treats setup ends under FIX_SETUP_PS and hold ends
+# under FIX_HOLD_PS, pins over FIX_SLEW_PS (sign-off's limit is 320 ps) and
+# clock pins over FIX_CLOCK_SLEW_PS at SS, and port registers more than
+# FIX_PORT_SKEW_PS after the mean (sign-off allows 50 ps).
+export FIX_SETUP_PS       = 15
+export FIX_HOLD_PS        = 6
+export FIX_SLEW_PS        = 300
+export FIX_CLOCK_SLEW_PS  = 76
+export FIX_PORT_SKEW_PS   = 45
+export FIX_REPEAT_UM      = 60
+export FIX_SPLIT_LOADS    = 30
+export FIX_SKEW_STAGES    = 4
+export FIX_LAUNCH_KEEP_PS = 60
+export FIX_HOLD_KEEP_PS   = 20
+export FIX_MERGE_SINKS    = 12
