@@ -33,12 +33,43 @@ foreach copy {0 1 2 3} {
 report_parasitic_annotation -report_unannotated
 
 # CONSTRAINTS
+# The SDC counts its port budgets from the register nearest the mean clock
+# arrival. Sign-off times the top with the partitions as macros, whose inner
+# registers are no sinks there. Flat, they joined the mean and moved the
+# reference 15.5 ps earlier at FF on the strip revision, so an input that
+# held by 3.8 ps at sign-off missed by 11.5 ps here. The mean is therefore
+# taken over the top's own registers, and the SDC is read without its own
+# copy of the helper.
 if {$post_cts} {
   set ::clock_tree_built 1
 } else {
   puts "NOTE a level is not final: clocks stay ideal"
 }
-read_sdc $::env(TOP_SDC)
+set helper /opt/signoff/sdc.tcl
+source $helper
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found [::clock_arrival::all_latencies $skip]
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      if {[string match u_partition*/* [sta::get_full_name $pin]]} { dict unset found $clock $pin }
+    }
+  }
+  return $found
+}
+set sdc_in [open $::env(TOP_SDC)]
+set text [read $sdc_in]
+close $sdc_in
+set sourced "source $helper"
+if {[string first $sourced $text] < 0} {
+  puts "FLAT TIMING $corner FAIL: $::env(TOP_SDC) does not source $helper"
+  exit 1
+}
+set flat_sdc [file join $dir top_flat_$corner.sdc]
+set sdc_out [open $flat_sdc w]
+puts -nonewline $sdc_out [string map [list $sourced "# $sourced (read by the flat run)"] $text]
+close $sdc_out
+read_sdc $flat_sdc
 if {$post_cts} { set_propagated_clock [all_clocks] }
 
 # WHOLE DESIGN
