@@ -228,8 +228,10 @@ and what followed are below. Results name the revision's run records.
        at global route. The strip keeps the first outline's density cap
        rather than a lower one.
      - revision sign-off, ``slack``
-     - fail: setup -48.4 ps at SS on the frame array's lookup into the
-       link ports (sixth run, ``runs/strip_sixth.rst``)
+     - pass: setup +9.0 ps at SS after the last ECO
+       (``runs/strip_last_eco.rst``); the sixth run's round had left
+       -48.4 ps on the frame array's lookup into the link ports
+       (``runs/strip_sixth.rst``)
    * - S-2
      - The strip's density cap was written once as 70% of the placement
        density (42%) and once as 70% outright. At 42% the frame array would
@@ -250,7 +252,7 @@ and what followed are below. Results name the revision's run records.
      - None needed. The limits hold the die area as a maximum (75,000 um2),
        which both outlines meet (74,577 and 72,273 um2).
      - revision sign-off, ``goals``
-     - pass: 72,272 um2 (sixth run)
+     - pass: 72,272 um2 (last ECO)
    * - S-4
      - The plan named only the sign-off run, the frozen check and the pin
        compare for the revision, while the exit criteria also need its idle
@@ -262,8 +264,8 @@ and what followed are below. Results name the revision's run records.
        ``rtl``.
      - ``make signoff``
      - run: ``make rhe_top_strip-signoff`` ran the sign-off, the pin
-       check and every own script on the sixth run; ``make signoff`` as
-       one command from a clean checkout was not run
+       check and every own script on the last ECO's database;
+       ``make signoff`` as one command from a clean checkout was not run
    * - S-5
      - The frozen check compares every pin shape but the south pins'. The
        supply pins are the M7 straps, which the new grid shortens by 5.94 um
@@ -272,7 +274,7 @@ and what followed are below. Results name the revision's run records.
      - The frozen check's ``pins`` item judges signal pins; the supply
        straps are checked by the grid and IR checks of the revision.
      - revision sign-off, ``frozen``
-     - pass: ``frozen``, ``grid`` and ``ir`` (sixth run)
+     - pass: ``frozen``, ``grid`` and ``ir`` (last ECO)
    * - S-6
      - The plan's flow table runs fill and extraction before the ECO round,
        so cells that the ECO adds find no free site, and the revision starts

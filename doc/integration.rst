@@ -62,10 +62,9 @@ The target reads each SDC back in a fresh ``sta`` with only the netlist, the
 Liberty and the SPEF, and fails unless it reads without a message and gives
 the writing session's worst setup and hold slack at every corner.
 
-The strip revision's routed database (its sixth run) is built and has a
-full sign-off run, which misses setup, hold, data slew, one clock pin's slew
-and one port register's skew (see the README); its views are written by the
-same target from that database.
+The strip revision's routed database (its sixth run with a last ECO) is
+built and has a full sign-off run that passes every check of its own (see
+the README); its views are written by the same target from that database.
 
 Outlines and pins
 -----------------
@@ -131,9 +130,8 @@ clk_fabric    2.5 ns     10 ns       75/8 ps      124 ps   93 ps    76 ps
 ============  =========  ==========  ===========  =======  =======  =======
 
 Every port register lies within 41.2 ps of that mean at SS, against the
-50 ps bar. In the strip revision's sixth run the mean of ``clk_core`` at SS
-is 673 ps, and one frame array port register lies 54.4 ps from it, over the
-bar (a listed miss). The timing models
+50 ps bar. In the strip revision the mean of ``clk_core`` at SS is 671 ps,
+and every port register lies within 40.7 ps of it. The timing models
 count their arcs from the clock pin, so they include the insertion delay.
 Because the port budgets count from the mean arrival inside the block, the
 chip's flops that talk to the block should be clocked at the block's clock
@@ -283,8 +281,8 @@ typical-only, so every figure here is an estimate.
 level      share  VDD              VSS              run
 =========  =====  ===============  ===============  =======================
 top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off, ``244b364``
-strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off, sixth
-                                                    run
+strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off, last
+                                                    ECO
 partition  1%     1.37% (9.6 mV)   1.42% (9.9 mV)   partition database of
                                                     ``773bd25``
 partition  1%     0.667% (4.7 mV)  0.591% (4.1 mV)  own check, each SRAM

@@ -45,16 +45,16 @@ rhe_top_strip,bench_idle_end_ns,9919
 rhe_top_strip,bench_idle_start_ns,7819
 rhe_top_strip,bench_long_field_bytes_per_cycle,64
 rhe_top_strip,bench_short_rows_per_cycle,1
-rhe_top_strip,cell_area_um2,4109.23
+rhe_top_strip,cell_area_um2,4123.49
 rhe_top_strip,core_area_um2,71036.8
 rhe_top_strip,die_area_um2,72272.5
 rhe_top_strip,excepted_endpoints,808
 rhe_top_strip,exceptions,25
-rhe_top_strip,hold_slack_ns,-0.001868
+rhe_top_strip,hold_slack_ns,0.006039
 rhe_top_strip,max_delays_ns,1
 rhe_top_strip,period_ns,1
-rhe_top_strip,power_mw,252.662
-rhe_top_strip,setup_slack_ns,-0.048404
+rhe_top_strip,power_mw,252.742
+rhe_top_strip,setup_slack_ns,0.008961
 rhe_top_strip,synth_cells,19636
 rhe_top_strip,timed_endpoints,22498
-rhe_top_strip,wire_length_um,374874
+rhe_top_strip,wire_length_um,374878

@@ -12,7 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Top level after its ECO round of 244b364: M6 and M7 over the partitions](runs/images/rhe_top_route.png)
 
-![South-strip revision after the ECO round of its sixth run (6fa84e7): the frame array in the west half of the narrowed strip, as in the first outline](runs/images/rhe_top_strip_route.png)
+![South-strip revision after the last ECO on its sixth run (c62ffa9): the frame array in the west half of the narrowed strip, as in the first outline](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. The partition's sign-off run on this RTL
 ends SIGNOFF OPEN with one item open, its static IR drop against the chip
@@ -21,16 +21,13 @@ SRAM at its Liberty power plus 2 mW. The own check `scripts/partition_ir.tcl`
 stands in for it with each SRAM at 2 mW and reads 0.667%. The top's sign-off
 run at `244b364` passes every check of its own (setup +12.2 ps at SS, hold
 +7.3 ps at FF), and its levels check stays open only on the partition's row.
-The south-strip revision's sixth run (`runs/strip_sixth.rst`, `6fa84e7`)
-keeps the frozen top's buffers outside the strip, the first outline's grid
-lattice, and the frame array in the west half of the narrowed strip. Its
-full sign-off run passes IR drop (1.86% VDD), pins, logic, DRC and LVS and
-equivalence with the RTL, and misses setup by 48.4 ps at SS (the frame
-array's lookup into the link ports), hold by 1.9 ps at FF (one endpoint),
-the data slew limit on 18 pins at SS (worst 622 ps), the clock slew limit
-on one pin (61.1 ps at TT) and the port skew bar on one register (54.4 ps
-at SS). Those misses are listed in `signoff/pending`, so the revision is
-not signed off.
+The south-strip revision is its sixth run (`runs/strip_sixth.rst`,
+`6fa84e7`) with a last ECO on the routed database (`runs/strip_last_eco.rst`,
+`c62ffa9`). Its full sign-off run passes every check of its own (setup
++9.0 ps at SS, hold +6.0 ps at FF, IR drop 1.86% VDD, pins, logic, DRC and
+LVS and equivalence with the RTL), and, as for the first outline, its levels
+check stays open only on the partition's row. So neither outline is signed
+off, and the one open item of both is the partition's `tool:` row.
 
 **Netlist freeze.** The synthesized netlists of both levels and the
 partition's database are frozen at commit `a474fc3`. The top's netlist is
@@ -60,7 +57,7 @@ so every figure that rests on an SRAM arc is an estimate.
 |---|---|---|---|
 | core clock, partition, SS/TT/FF, both modes | 1.0 GHz, no negative slack | setup +4.8 ps, hold +8.7 ps: pass | partition sign-off |
 | core clock, top, both modes | 1.0 GHz, no negative slack | setup +12.2 ps at SS, +122.1 ps at TT, +180.0 ps at FF; shift +545.5 ps; hold +17.6 ps at SS, +7.3 ps at FF: pass | top sign-off, `244b364` |
-| flat timing across the hierarchy | no negative slack | setup +12.2 ps at SS; hold +17.6 ps at SS, +0.4 ps at FF: pass | `make flat-timing`, `244b364` |
+| flat timing across the hierarchy | no negative slack | setup +12.2 ps at SS; hold +17.6 ps at SS, +3.4 ps at FF: pass | `make flat-timing` on the database of `244b364`, flat script of `69b77fa` |
 | long-field rate | at least 62.7 bytes a cycle | 64.0 | bench `test=workload` |
 | short rows | one row a cycle | 1.000 | bench `test=workload` |
 | static IR drop, partition | at most 1% (3% shared) | 0.667% VDD, 0.591% VSS with each SRAM at 2 mW (own check); sign-off reads 1.42% with SRAMs at Liberty + 2 mW: open (`tool:`) | `make own-checks`, partition sign-off |
@@ -79,8 +76,8 @@ so every figure that rests on an SRAM arc is an estimate.
 | RTL coverage | 90% of lines and branches | pass at both levels | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | partition pass; top 26 of 30 and 19 of 20 | sign-off mutants |
 | scan shift | every chain flushes | 4 partition chains and 21 top chains pass | `make own-checks` |
-| strip revision | signed off with the same limits | SIGNOFF OPEN, not signed off: setup -48.4 ps at SS (31 endpoints, TNS -458 ps), hold -1.9 ps at FF (1 endpoint), 18 data pins over the slew limit at SS (worst 622 ps), clock slew 61.1 ps at TT on 1 pin, port skew 54.4 ps at SS on 1 register (own check 50.1 ps); flat timing -48.4 ps setup, -11.5 ps hold at FF; pass: IR 1.86% VDD and 1.51% VSS, DRC and LVS, frozen logic and pins; die 72,272 um2; 252.7 mW; idle 5.9% (6.35 against 107.15 mW) | strip sign-off and `make rhe_top_strip-signoff`, sixth run, `6fa84e7` |
-| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, 873 kept pins unchanged) | `make strip-pins`, `6fa84e7` |
+| strip revision | signed off with the same limits | SIGNOFF OPEN, not signed off: every check of its own passes (setup +9.0 ps at SS, +113.6 ps at TT, +174.4 ps at FF; hold +6.0 ps at FF; worst data slew 310 ps; clock slew 56.1 ps at TT; port skew 40.7 ps at SS, own check 49.9 ps; IR 1.86% VDD and 1.51% VSS; DRC and LVS; frozen logic and pins); levels open on the partition's row; flat timing setup +6.7 ps at SS, hold +6.0 ps at FF; die 72,272 um2; 252.7 mW; idle 5.9% (6.35 against 107.23 mW) | strip sign-off and `make rhe_top_strip-signoff`, last ECO, `c62ffa9` |
+| strip revision pins | kept edges identical, south pins in order | pass (134 south pins 5.940 um higher, 873 kept pins unchanged) | `make strip-pins`, `c62ffa9` |
 | equivalence with the RTL | both top netlists | pass: the `rtl` check of each revision's sign-off run proves every output, register, clock, reset and macro input of its final netlist equal to the RTL, and `equiv` proves the same against the frozen synthesized netlist | top and strip sign-off |
 
 ## Build and test
@@ -136,8 +133,9 @@ fixes stated in its record (`runs/strip_first.rst` to
   the partition and the first outline; the strip revision's stages, own
   checks and sign-off as recorded in `runs/strip_fifth.rst`).
 - After the tag, the strip revision's sixth run (`6fa84e7`) replaced the
-  fifth as its database, with the figures in the table above; the release
-  runs were not repeated on it.
+  fifth as its database, and a last ECO on it (`c62ffa9`) closed every
+  check of its own, with the figures in the table above; the release runs
+  were not repeated on it.
 
 ## Open items and deviations
 
@@ -187,7 +185,13 @@ fixes stated in its record (`runs/strip_first.rst` to
   (link port 1's skid inputs, 622 ps), one clock pin (61.1 ps) and one port
   register's skew (54.4 ps) miss. Two trials of a last ECO on the routed
   database, which routed only the changed nets, fixed the slew and hold but
-  lost setup (-63.4 and -69.2 ps); they were not kept.
+  lost setup (-63.4 and -69.2 ps); they were not kept. The last ECO that
+  was kept (`runs/strip_last_eco.rst`, `c62ffa9`) takes each item where it
+  lies: later capture clocks where the capturing registers' own paths have
+  room, one port-balance stage off the core reset synchronizer's clock,
+  repeaters along the channel that the skid nets take, and two frame array
+  entries' leaf buffers removed or sized. Its sign-off run passes every
+  check of its own.
 - Four of the top's mutants survive the bench (26 of 30 in the whole draw):
   the phase counter's reset value (the bank rotation shifts, results keep
   their order and hashes), two busy terms of partition 1's hash unit (idle
@@ -218,7 +222,9 @@ fixes stated in its record (`runs/strip_first.rst` to
   and FF, the netlist and an SDC for each mode. Each SDC, read back with
   only the views, gives the writing session's worst slack at every corner.
   The strip revision's views (`make handoff-rhe_top_strip`) are built from
-  its sixth run's database (`6fa84e7`), and its SDCs read back with the
-  writing session's slack at every corner (func: setup -48.4 ps at SS, hold
-  -1.9 ps at FF, the sign-off misses; shift hold at FF reads +2.8 ps there
-  against -1.9 ps in the sign-off run, for a cause not looked into).
+  its last ECO's database (`c62ffa9`), and its SDCs read back with the
+  writing session's slack at every corner (func: setup +6.6 ps at SS, hold
+  +6.0 ps at FF; shift hold at FF +9.3 ps against +6.0 ps in the sign-off
+  run). The hand-off SDC is written with all three corners loaded and
+  sign-off reads one corner a session; whether that accounts for the small
+  differences was not checked.
