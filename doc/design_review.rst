@@ -265,7 +265,8 @@ and what followed are below. Results name the revision's run records.
      - ``make signoff``
      - run: ``make rhe_top_strip-signoff`` ran the sign-off, the pin
        check and every own script on the last ECO's database;
-       ``make signoff`` as one command from a clean checkout was not run
+       ``make signoff`` as one command from a clean checkout was started
+       once and did not end within its session (``runs/clean_rebuild.rst``)
    * - S-5
      - The frozen check compares every pin shape but the south pins'. The
        supply pins are the M7 straps, which the new grid shortens by 5.94 um

@@ -249,7 +249,7 @@ their drops add: 1% inside each partition and 2% in the top's grid, which
 also carries the partitions' current. The 3% counts from the block's M7 pins.
 The chip grid's own drop down to those pins is outside it.
 
-We assume the chip grid below, and the sign-off runs feed the block only at
+The chip grid below is an assumption, and the sign-off runs feed the block only at
 its joins with it (``power.sources``, written by ``scripts/power_sources.tcl``
 from the routed top with ``make power-sources``).
 

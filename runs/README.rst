@@ -54,4 +54,5 @@ strip, buffers kept      6fa84e7  global route  -23   -37     +5.2  0         --
 strip, buffers kept      6fa84e7  routed        -53   -1,310  -37   0         0      --        strip_sixth
 strip, buffers kept      6fa84e7  sign-off      -48   -458    -1.9  0         0      4,109     strip_sixth
 strip, last ECO          c62ffa9  sign-off      +9.0  0       +6.0  0         0      4,124     strip_last_eco
+partition, new machine   d806859  sign-off      +4.8  0       +8.7  0         0      6,245     clean_rebuild
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================

@@ -63,3 +63,44 @@ a ``tool:`` row (signoff 1.6d, tried again in this run). The top's ends
 SIGNOFF OPEN with 28 checks passed and only levels open, on that row.
 The scan shift passed on every chain of both levels, and the four-state
 check passed.
+
+Second clean rebuild, on a new machine
+--------------------------------------
+
+On a new machine with an empty build folder, ``make signoff`` was started
+as one command from a clean checkout of ``d806859``. Beside it, once the
+partition's views were written, ``signoff run signoff/rhe_partition.toml``
+(in a folder of its own) and ``make own-checks`` ran on the partition's
+ECO'd database.
+
+The partition came back exactly as before: 12,110 route markers at the
+first iteration, and its sign-off run ended SIGNOFF OPEN on its ir item
+alone, with setup +4.8 ps at SS, hold +8.7 ps at FF, 42.38 mW, 45,754 placed
+cells and 0 router markers. The ``tool:`` row was tried again with signoff
+1.6d and read the same 1.3731% on VDD and 1.4157% on VSS. The own checks
+that read the partition passed with the same figures: IR stand-in 0.667% on
+VDD and 0.591% on VSS, port skew 17.1 ps at SS and 16.6 ps at FF,
+utilization 54.1%, 0 SLVT cells, four scan chains. The top's own checks
+failed there, as they must, since the top's database did not yet exist.
+
+The top then ran the same route: 383, 218 and 48 markers at detailed
+route's fourth, fifth and sixth iterations, as in the first rebuild.
+
+This machine ran each stage about 1.8 times slower than the earlier one:
+
+================================  ============  =======
+step                              threads       minutes
+================================  ============  =======
+partition, synthesis to GDS       10            113
+partition, ECO round              10            17
+partition, three timing views     10            3
+partition sign-off                8             20
+top, synthesis to the tree        4             17
+top, global route                 8             32
+================================  ============  =======
+
+``make signoff`` therefore did not end within the session: it was in the
+top's route stage when this record was written, and the session's end
+stops it. As one command from a clean checkout, it has still not run to its
+end; the top's and the strip revision's databases of this rebuild were not
+judged.

@@ -4,8 +4,8 @@ Strip revision: last ECO on the sixth run's routed database
 The sixth run (``strip_sixth.rst``) ended its ECO round with a handful of
 misses rather than a class of them: setup on two path families, one hold
 end, seven long data nets, one clock pin and one port register. The round
-routes every net again, so these are seen only on its own extraction. We
-added a last ECO as a stage of its own (``make rhe_top_strip-eco`` now runs
+routes every net again, so these are seen only on its own extraction. A
+last ECO was added as a stage of its own (``make rhe_top_strip-eco`` now runs
 the round into ``build/rhe_top_strip/round`` and then
 ``eco/rhe_top_strip_fix.tcl`` and ``eco/rhe_top_strip_hold.tcl`` into
 ``build/rhe_top_strip/eco``). It reads the round's extracted wires, changes

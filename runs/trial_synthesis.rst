@@ -25,7 +25,7 @@ lane count brings the partition near the plan's estimate of 24,000 cells.
 Two lanes come nearest, at 33,750, and would halve the block's rate on long
 fields.
 
-We keep ``HASH_LANES`` = 4. The specification's rate of 64 bytes a cycle on
+``HASH_LANES`` stays at 4. The specification's rate of 64 bytes a cycle on
 long fields (the ingress bus rate) and its goal of 62.7 need four lanes, and
 the partition's planned size in its sign-off limits is 48,000 cells, which
 the four-lane count meets. The choice differs from taking the count nearest

@@ -129,7 +129,7 @@ fixes stated in its record (`runs/strip_first.rst` to
   SIGNOFF FAIL on slack, electrical and levels (29 passed).
 - Hand-off views of all three levels build with `make handoff`.
 - `make signoff` as one command from a clean checkout has not been run to
-  its end: its parts were run one at a time (`runs/clean_rebuild.rst` for
+  its end (a later start on a new machine is in `runs/clean_rebuild.rst`): its parts were run one at a time (`runs/clean_rebuild.rst` for
   the partition and the first outline; the strip revision's stages, own
   checks and sign-off as recorded in `runs/strip_fifth.rst`).
 - After the tag, the strip revision's sixth run (`6fa84e7`) replaced the
@@ -204,7 +204,12 @@ fixes stated in its record (`runs/strip_first.rst` to
   the two levels gave every figure of this README exactly again
   (`runs/clean_rebuild.rst`). They were started one at a time, and the
   target's last part, the strip revision's sign-off, has not completed, so
-  `make signoff` as one command has not passed.
+  `make signoff` as one command has not passed. On a new machine, started as
+  one command from a clean checkout of `d806859`, it rebuilt the partition
+  with the same figures (its sign-off run and own checks read them again)
+  and the top's route with the same markers, but runs about 1.8 times
+  slower there and did not end within the session
+  (`runs/clean_rebuild.rst`).
 - `HASH_LANES` is 4. Two lanes would have come nearest the plan's estimate of
   24,000 cells a partition (33,750 against 42,623), but would halve the rate
   on long fields; the reasons are in `runs/trial_synthesis.rst`.
