@@ -284,21 +284,45 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 # SIGN-OFF
 # Every level from its sources to GDS, both ECO rounds included, then the
 # sign-off command on each level and the project's own checks on the final
-# databases. Every step runs; the target fails if any of them failed.
+# databases. Independent parts run side by side, each at its own pinned
+# thread count: the partition's sign-off beside the top's flow, then the
+# top's sign-off and own checks beside the strip revision's flow, and last the
+# strip revision's sign-off, which reads the partition's verdict. Every part
+# runs; the target fails if any of them failed. Each part's start, end and
+# exit status are appended to SIGNOFF_TIMES, so that a stopped run, started
+# again on the same build folder, shows what each start ran; the stage keys
+# rebuild nothing that was built.
 SIGNOFF_CORES ?= 8
+SIGNOFF_TIMES ?= $(BUILD_DIR)/signoff_times.log
+
+# $(1) part name, $(2) command
+signoff_part = { echo "$$(date -u +%FT%TZ) start $(1)" >> $(SIGNOFF_TIMES); \
+  ( $(2) ); status=$$?; \
+  echo "$$(date -u +%FT%TZ) end $(1) exit $$status" >> $(SIGNOFF_TIMES); \
+  [ $$status -eq 0 ] || echo $(1) >> $(SIGNOFF_TIMES).failed; }
 
 .PHONY: signoff
 signoff:
-	$(MAKE) rhe_partition-abstract rhe_top-eco
-	@failed=; \
-	signoff run signoff/rhe_partition.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_partition"; \
-	signoff run signoff/rhe_top.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_top"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) idle-power || failed="$$failed idle-power"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	scripts/xcheck.sh || failed="$$failed xcheck"; \
-	$(MAKE) rhe_top_strip-signoff || failed="$$failed rhe_top_strip"; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	@mkdir -p $(dir $(SIGNOFF_TIMES)); rm -f $(SIGNOFF_TIMES).failed; \
+	echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> $(SIGNOFF_TIMES); \
+	$(call signoff_part,partition-flow,$(MAKE) rhe_partition-abstract) || exit 1; \
+	test ! -e $(SIGNOFF_TIMES).failed || { echo "SIGNOFF TARGET FAIL: partition-flow"; exit 1; }; \
+	$(call signoff_part,partition-signoff,signoff run signoff/rhe_partition.toml -j $(SIGNOFF_CORES) --record) & \
+	$(call signoff_part,top-flow,$(MAKE) rhe_top-eco) & \
+	wait; \
+	if grep -qx top-flow $(SIGNOFF_TIMES).failed 2>/dev/null; then \
+	  echo "SIGNOFF TARGET FAIL: top-flow (and all that follows it)"; exit 1; fi; \
+	{ $(call signoff_part,top-signoff,signoff run signoff/rhe_top.toml -j $(SIGNOFF_CORES) --record); \
+	  $(call signoff_part,own-checks,$(MAKE) own-checks); \
+	  $(call signoff_part,idle-power,$(MAKE) idle-power); \
+	  $(call signoff_part,flat-timing,$(MAKE) flat-timing); \
+	  $(call signoff_part,xcheck,scripts/xcheck.sh); } & \
+	$(call signoff_part,strip-flow,$(MAKE) rhe_top_strip-eco) & \
+	wait; \
+	if ! grep -qx strip-flow $(SIGNOFF_TIMES).failed 2>/dev/null; then \
+	  $(call signoff_part,strip-signoff,$(MAKE) rhe_top_strip-signoff); fi; \
+	if [ -e $(SIGNOFF_TIMES).failed ]; then \
+	  echo "SIGNOFF TARGET FAIL: $$(tr '\n' ' ' < $(SIGNOFF_TIMES).failed)"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 
 .PHONY: $(STAGES)
@@ -413,9 +437,10 @@ own_skew = LIB_FILES='$(strip $(call orfs_value,$(1),$(3)_LIB_FILES))' CORNER=$(
   LAYER_RC_FILE=$(strip $(call orfs_value,$(1),LAYER_PARASITICS_FILE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(call own_run,check_port_skew,port_skew_$(1)_$(2))
 
-# The partition's static IR drop with each SRAM at 2 mW, which the sign-off
-# command's ir check cannot give (see signoff/pending). The cells take the
-# workload activity of the partition's last sign-off run.
+# The partition's static IR drop with each SRAM at its own Liberty power, as
+# the locked power.macro_mw of 0.0 means, which the sign-off command refuses
+# to read (see signoff/pending). The cells and SRAMs take the workload
+# activity of the partition's last sign-off run.
 PARTITION_ACTIVITY ?= $(BUILD_DIR)/signoff/rhe_partition/activity/activity.tcl
 own_ir = LIB_FILES='$(strip $(call orfs_value,rhe_partition,TYPICAL_LIB_FILES))' CORNER=typical \
   CHECK_ODB=$(call own_odb,rhe_partition) SOURCES_TOML=$(CURDIR)/signoff/rhe_partition.toml \

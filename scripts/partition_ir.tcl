@@ -1,7 +1,9 @@
 # PARTITION IR DROP
 # Static IR drop of the partition on VDD and VSS, fed at the points listed
-# under [power] sources in the sign-off configuration, with each SRAM at
-# SRAM_MW in all (2 mW unless told) and the standard cells at their own power.
+# under [power] sources in the sign-off configuration, with the standard cells
+# at their own power and each SRAM at its own Liberty power under the same
+# activity (SRAM_MW unset or 'liberty'), or at SRAM_MW in all when that is a
+# number of milliwatts.
 # The worst drop on each net must stay within IR_LIMIT_PCT of the supply (1%
 # unless told).
 # CHECK_ODB: the routed partition. SOURCES_TOML: the sign-off configuration.
@@ -37,9 +39,13 @@ foreach variable {CHECK_ODB SOURCES_TOML SDC_FILE LAYER_RC_FILE LIB_FILES} {
 if { [info exists ::env(ACTIVITY_FILE)] && $::env(ACTIVITY_FILE) ne "" && ![file exists $::env(ACTIVITY_FILE)] } {
   give_up "setup: ACTIVITY_FILE $::env(ACTIVITY_FILE) does not exist"
 }
-set sram_milliwatts [expr { [info exists ::env(SRAM_MW)] ? $::env(SRAM_MW) : 2.0 }]
+set sram_milliwatts [expr { [info exists ::env(SRAM_MW)] && $::env(SRAM_MW) ne "" ? $::env(SRAM_MW) : "liberty" }]
 set limit_percent [expr { [info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 1.0 }]
-foreach {name value} [list SRAM_MW $sram_milliwatts IR_LIMIT_PCT $limit_percent] {
+set checked [list IR_LIMIT_PCT $limit_percent]
+if { $sram_milliwatts ne "liberty" } {
+  lappend checked SRAM_MW $sram_milliwatts
+}
+foreach {name value} $checked {
   if { ![string is double -strict $value] || $value <= 0 } {
     give_up "setup: $name is '$value', not a positive number"
   }
@@ -182,10 +188,10 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # SRAM POWER
-# The grid analysis adds a power set on an instance to the power it finds
-# from the instance's Liberty, so each SRAM is given the difference to
-# SRAM_MW, which can be negative. The analysis report's total power counts
-# the SRAMs at that difference.
+# Each SRAM draws its own Liberty power under the activity unless SRAM_MW
+# names a figure. The grid analysis adds a power set on an instance to the
+# power it finds from the instance's Liberty, so an SRAM given a figure is
+# set to the difference, which can be negative.
 array set scene_keys {}
 set scene [sta::parse_scene scene_keys]
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeregfile_* || ref_name =~ fakeram7_*"]
@@ -196,10 +202,19 @@ set sram_total 0.0
 foreach sram $srams {
   set name [get_full_name $sram]
   set liberty_power [lindex [sta::instance_power $sram $scene] 3]
-  set_pdnsim_inst_power -inst $name -power [expr { $sram_milliwatts * 1e-3 - $liberty_power }]
-  set sram_total [expr { $sram_total + $sram_milliwatts * 1e-3 }]
-  puts [format "SRAM %s (%s): %.3f mW, in place of its Liberty's %.3f mW" \
-    $name [get_property $sram ref_name] $sram_milliwatts [expr { $liberty_power * 1e3 }]]
+  if { $sram_milliwatts eq "liberty" } {
+    if { ![string is double -strict $liberty_power] || $liberty_power <= 0 } {
+      give_up "SRAMs: $name has no Liberty power under the activity"
+    }
+    set sram_power $liberty_power
+    puts [format "SRAM %s (%s): its Liberty's %.3f mW" $name [get_property $sram ref_name] [expr { $liberty_power * 1e3 }]]
+  } else {
+    set sram_power [expr { $sram_milliwatts * 1e-3 }]
+    set_pdnsim_inst_power -inst $name -power [expr { $sram_power - $liberty_power }]
+    puts [format "SRAM %s (%s): %.3f mW, in place of its Liberty's %.3f mW" \
+      $name [get_property $sram ref_name] $sram_milliwatts [expr { $liberty_power * 1e3 }]]
+  }
+  set sram_total [expr { $sram_total + $sram_power }]
 }
 set power [sta::design_power $scene]
 if { [llength $power] != 24 } {

@@ -9,9 +9,13 @@ ir_drop_pct = 1.0
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# The specification takes 2 mW for each SRAM in the IR analysis. The command
+# adds power.macro_mw to an SRAM's own Liberty power, and under the workload
+# every SRAM of the partition already draws more than 2 mW there (the staging
+# SRAMs about 5.6 mW, the descriptor SRAM about 2.8 mW), so nothing is added.
 [power.macro_mw]
-fakeregfile_64x64 = 2.0
-fakeram7_64x28 = 2.0
+fakeregfile_64x64 = 0.0
+fakeram7_64x28 = 0.0
 
 [[timing.clock]]
 name = ["clk_core"]

@@ -9,6 +9,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# The specification takes 2 mW for each SRAM in the IR analysis. The command
+# adds power.macro_mw to an SRAM's own Liberty power, and the catalog SRAMs are
+# read only when the partitions' descriptors are reloaded, so 2 mW is added
+# here to hold every SRAM of the top at or above that figure.
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 fakeram7_256x32 = 2.0
