@@ -227,22 +227,56 @@ endef
 
 # HAND-OFF
 # Every level's views in HANDOFF_DIR/<level>/, from its ECO'd database: GDS,
-# netlist, LEF, Liberty and SPEF at each corner, and an SDC for each mode.
-# Each outline of the top is a level of its own. The SDC is the mode's
-# constraints as OpenROAD writes them back, with every variable resolved; a
-# fresh sta then reads it with only the netlist, Liberty and SPEF and must
-# find the writing session's worst slack at every corner.
-HANDOFF_DIR      ?= $(BUILD_DIR)/handoff
-HANDOFF_OUTLINES := rhe_top rhe_top_strip
-HANDOFF_LEVELS   := rhe_partition $(HANDOFF_OUTLINES)
-HANDOFF_MODES    := func shift
-HANDOFF_SCRIPTS  := $(CURDIR)/scripts
+# netlist, LEF, Liberty and SPEF at each corner, and an SDC for each mode and
+# corner. Each outline of the top is a level of its own. Each SDC is the
+# mode's constraints as OpenROAD writes them back in a session with only its
+# corner loaded, with every variable resolved. A fresh sta then reads it with
+# only the netlist and that corner's Liberty and SPEF, and must find the
+# worst setup and hold slack of the level's sign-off run (its report.json in
+# SIGNOFF_DIR) for that mode and corner within HANDOFF_TOLERANCE_PS. Both
+# sessions read the kit's sequential Liberty as scripts/icg_liberty.py copies
+# it into HANDOFF_DIR/liberty/, so that clock gates held open by scan_en pass
+# the clock in OpenSTA.
+HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
+HANDOFF_OUTLINES     := rhe_top rhe_top_strip
+HANDOFF_LEVELS       := rhe_partition $(HANDOFF_OUTLINES)
+HANDOFF_MODES        := func shift
+HANDOFF_SCRIPTS      := $(CURDIR)/scripts
+HANDOFF_TOLERANCE_PS ?= 0.5
+SIGNOFF_DIR          ?= $(BUILD_DIR)/signoff
+
+# The sign-off command's names of the flow's corners.
+signoff_corner_slow    := SS
+signoff_corner_typical := TT
+signoff_corner_fast    := FF
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_handoff_cores := 4))
 
 handoff_views_dir    = $(if $(filter rhe_partition,$(1)),$(VIEWS_DIR),$(BUILD_DIR)/$(1)/views)
 handoff_views_target = $(if $(filter rhe_partition,$(1)),rhe_partition-abstract,$(1)-views)
 handoff_design       = $(strip $(call orfs_value,$(1),DESIGN_NAME))
+
+# $(1) level, $(2) corner, $(3) the corner's prefix in the flow's variables
+define handoff_corner
+	@libs=$$$$($(PYTHON) $(HANDOFF_SCRIPTS)/icg_liberty.py --out $(HANDOFF_DIR)/liberty \
+	  $$(strip $$(call orfs_value,$(1),$(3)_LIB_FILES))) || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_DIR)/logs/$(1); \
+	  $(call orfs,$(1),handoff) CORNERS=$(2) $(3)_LIB_FILES="$$$$libs" HANDOFF_MODE=$$$$mode \
+	    HANDOFF_SOURCE=$(BUILD_DIR)/$(1)/eco CONSTRAINTS_DIR=$(CURDIR)/constraints \
+	    HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$$$$log \
+	    RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$$${mode}_$(2) run \
+	    > /dev/null || { tail -n 20 $$$$log/sdc_$$$${mode}_$(2).log; exit 1; }; \
+	  LIB_FILES="$$$$libs" DESIGN_NAME=$$(call handoff_design,$(1)) HANDOFF_MODE=$$$$mode CORNER=$(2) \
+	  SIGNOFF_CORNER=$(signoff_corner_$(2)) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
+	  SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(1)/report.json TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	    sta -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl \
+	    > $$$$log/check_$$$${mode}_$(2).log 2>&1; \
+	  status=$$$$?; \
+	  grep '^PASS \|^FAIL ' $$$$log/check_$$$${mode}_$(2).log; \
+	  [ $$$$status -eq 0 ] && tail -n 1 $$$$log/check_$$$${mode}_$(2).log | grep -qx 'SDC READ-BACK PASS' || exit 1; \
+	done
+endef
 
 # $(1) level
 define handoff_rule
@@ -251,27 +285,14 @@ handoff-$(1): $(call handoff_views_target,$(1))
 	$(if $(filter rhe_partition,$(1)),$$(if $$(filter-out eco,$$(ABSTRACT_SOURCE)),$$(error \
 	  the hand-off takes the partition's views from its ECO round, not from $$(ABSTRACT_SOURCE))))
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
+	@rm -f $(HANDOFF_DIR)/$(1)/*.sdc
 	$(call orfs,$(1),handoff) CORNERS='$(VIEW_CORNERS)' HANDOFF_SOURCE=$(BUILD_DIR)/$(1)/eco \
 	  HANDOFF_VIEWS=$(call handoff_views_dir,$(1)) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
 	  LOG_DIR=$(HANDOFF_DIR)/logs/$(1) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_views.tcl \
 	  RUN_LOG_NAME_STEM=views run
-	@for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_DIR)/logs/$(1); \
-	  $(call orfs,$(1),handoff) CORNERS='$(VIEW_CORNERS)' HANDOFF_MODE=$$$$mode \
-	    HANDOFF_SOURCE=$(BUILD_DIR)/$(1)/eco CONSTRAINTS_DIR=$(CURDIR)/constraints \
-	    HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) LOG_DIR=$$$$log \
-	    RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$$$mode run \
-	    > /dev/null || { tail -n 20 $$$$log/sdc_$$$$mode.log; exit 1; }; \
-	  SLOW_LIB_FILES='$$(strip $$(call orfs_value,$(1),SLOW_LIB_FILES))' \
-	  TYPICAL_LIB_FILES='$$(strip $$(call orfs_value,$(1),TYPICAL_LIB_FILES))' \
-	  FAST_LIB_FILES='$$(strip $$(call orfs_value,$(1),FAST_LIB_FILES))' \
-	  DESIGN_NAME=$$(call handoff_design,$(1)) CORNERS='$(VIEW_CORNERS)' HANDOFF_MODE=$$$$mode \
-	  HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_REFERENCE=$$$$log/$$(call handoff_design,$(1))_$$$$mode.slack \
-	    sta -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl > $$$$log/check_$$$$mode.log 2>&1; \
-	  status=$$$$?; \
-	  echo "$(1) $$$$mode:"; grep '^slow \|^typical \|^fast \|^FAIL' $$$$log/check_$$$$mode.log; \
-	  [ $$$$status -eq 0 ] && tail -n 1 $$$$log/check_$$$$mode.log | grep -qx 'SDC READ-BACK PASS' || exit 1; \
-	done
+$(call handoff_corner,$(1),slow,SLOW)
+$(call handoff_corner,$(1),typical,TYPICAL)
+$(call handoff_corner,$(1),fast,FAST)
 endef
 
 $(foreach outline,$(HANDOFF_OUTLINES),$(eval $(call top_views_rule,$(outline))))

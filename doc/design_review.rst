@@ -265,8 +265,9 @@ and what followed are below. Results name the revision's run records.
      - ``make signoff``
      - run: ``make rhe_top_strip-signoff`` ran the sign-off, the pin
        check and every own script on the last ECO's database;
-       ``make signoff`` as one command from a clean checkout was started
-       once and did not end within its session (``runs/clean_rebuild.rst``)
+       ``make signoff`` as one command from a clean checkout has not yet
+       reached the revision (``runs/clean_rebuild.rst``,
+       ``runs/release_1_1.rst``)
    * - S-5
      - The frozen check compares every pin shape but the south pins'. The
        supply pins are the M7 straps, which the new grid shortens by 5.94 um
@@ -308,3 +309,36 @@ and what followed are below. Results name the revision's run records.
        catalog SRAMs (x 353 to 374 um).
      - placement picture
      - corrected
+
+Limits
+------
+
+A later finding on the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - L-1
+     - The partition's limits gave each SRAM ``power.macro_mw = 2.0``,
+       which the sign-off command adds to the SRAM's own Liberty power, so
+       the staging SRAMs were judged at 7.55 mW and the descriptor SRAM at
+       4.82 mW instead of the requirements' 2 mW an SRAM, and the partition
+       read 1.42% against its 1% share.
+     - serious
+     - The partition's limits add nothing, so each SRAM draws its Liberty
+       power under the workload (2.82 to 5.51 mW, all above 2 mW). The top
+       keeps 2 mW added, so that its rarely read catalog SRAMs stay above
+       2 mW.
+     - partition sign-off ``ir``, with each SRAM's power listed in the run
+       record
+     - open: the sign-off command refuses a ``power.macro_mw`` of 0.0, so
+       ``power`` and ``ir`` cannot run (``tool:`` rows); the own check
+       reads 0.811% VDD and 0.832% VSS with each SRAM at its Liberty power
+       (``runs/partition_ir_limits.rst``)

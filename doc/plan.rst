@@ -431,8 +431,11 @@ inside the partition would cut the followpins' via stacks to M5, so M4 carries
 only the ring. The top adds M6 straps (0.288 um at 5.4 um) and M7 straps
 (0.544 um at 10.8 um, the supply pins) over everything and joins the
 partitions' M5 pins. Static drop is shared 1% to each partition and 2% to the
-top, with 2 mW for each SRAM, and each partition instance loads the top's grid
-at its measured full-load power.
+top. Inside a partition each SRAM counts at its own Liberty power under the
+workload, which is above 2 mW for every one of them. In the top each SRAM
+counts at its Liberty power plus 2 mW, because the catalog SRAMs are read only
+on a reload, and each partition instance loads the top's grid at its measured
+full-load power.
 
 Timing budgets
 --------------

@@ -55,4 +55,52 @@ strip, buffers kept      6fa84e7  routed        -53   -1,310  -37   0         0 
 strip, buffers kept      6fa84e7  sign-off      -48   -458    -1.9  0         0      4,109     strip_sixth
 strip, last ECO          c62ffa9  sign-off      +9.0  0       +6.0  0         0      4,124     strip_last_eco
 partition, new machine   d806859  sign-off      +4.8  0       +8.7  0         0      6,245     clean_rebuild
+partition, limits L-1    2988f08  sign-off      +4.8  0       +8.7  0         0      6,245     partition_ir_limits
+top, limits L-1          2988f08  sign-off      +12   0       +7.3  0         0      3,974     partition_ir_limits
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
+
+History
+-------
+
+Partition. Trial synthesis set ``HASH_LANES`` to 4 (``trial_synthesis``).
+The second route was the first to pass sign-off timing, and an ECO round on
+the routed database gave the frozen database, setup +4.8 ps and hold +8.7 ps
+(``partition_eco``). Its netlist and database were frozen at ``a474fc3``.
+
+First outline. The top's first routed pass missed setup by 238 ps and left
+26,000 router markers (``top_signoff_first``). Splitting the frame array's
+clock leaves, registering the link ports' landing select (``b777252``),
+reading the SDC again after the SPEF in the ECO round (``47a234e``) and
+removing a buffer from the first slice gate's enable path (``244b364``)
+closed it at +12.2 ps (``top_closure``).
+
+Strip revision. The revision keeps the frozen top's netlist and the kept
+edges' pins and absorbs the 5.94 um strip.
+
+* First run: the frame array was placed in the channel crossing
+  (``strip_first``).
+* Second: the top's cells held at their frozen places and the strip's cells
+  pressed into its remaining rows; detailed routing stalled in the strip
+  (``strip_second``).
+* Third: half of M2 and M4 held back in the strip at global route, routed
+  with no marker (``strip_third``).
+* Fourth: the slice gates' clocks aligned in its own tree hook; sign-off
+  failed on setup, hold, slew and VDD drop beside the frame array
+  (``strip_fourth``).
+* Fifth: the first outline's M6 strap lattice kept and the strip's cells
+  centred on their frozen places; IR, clock slew and port skew passed, and
+  setup (-58.5 ps), hold (-5.5 ps) and data slew still missed. Release 1.0
+  was tagged on it (``strip_fifth``).
+* Sixth: the frozen top's port and data buffers kept outside the strip;
+  setup -48.4 ps at sign-off (``strip_sixth``).
+* Last ECO on the sixth run's routed database: later capture clocks,
+  repeaters along the channel for link port 1's skid nets, and two frame
+  array entries' leaves changed; every check of its own passed
+  (``strip_last_eco``).
+
+Clean rebuilds. Both levels were rebuilt from an empty build folder with the
+same figures at ``ecbcfcc`` and, on a new machine, at ``d806859``
+(``clean_rebuild``). The limits' change for the partition's SRAM power and
+the sign-off command's refusal of it are in ``partition_ir_limits``, the
+hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for
+release 1.1 in ``release_1_1``.

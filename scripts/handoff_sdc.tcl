@@ -1,22 +1,28 @@
+# HAND-OFF SDC OF ONE MODE AND ONE CORNER
+# The mode's constraints read on the level's final database with only one
+# corner loaded (CORNERS names it), as sign-off reads them, and written back
+# by OpenROAD with every variable and expression resolved. Port delays count
+# from the register whose clock arrival lies nearest its clock's mean; with
+# one corner loaded that register is the one sign-off picks at that corner,
+# so the SDC of one corner is not the SDC of another.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set design $::env(DESIGN_NAME)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(CORNERS)
 set out $::env(HANDOFF_LEVEL_DIR)
-read_db $::env(HANDOFF_SOURCE)/6_final.odb
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/${design}_$corner.spef
+if {[llength $corner] != 1} {
+  puts "HANDOFF SDC FAIL: CORNERS must name one corner, not '$corner'"
+  exit 1
 }
+read_db $::env(HANDOFF_SOURCE)/6_final.odb
+read_spef $out/${design}_$corner.spef
 
-# CONSTRAINTS
-# The mode's SDC is read with all three corners loaded, so that the port
-# delays' reference register is the one nearest the mean at every corner.
-# write_sdc then gives the constraints with each variable and expression
-# resolved.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/${design}_$mode.sdc
-write_sdc -no_timestamp -digits 6 $out/${design}_$mode.written
+set stem $out/${design}_${mode}_$corner
+write_sdc -no_timestamp -digits 6 $stem.written
 
 # UNITS
 # write_sdc gives every value in the session's units but no set_units line,
@@ -25,26 +31,13 @@ write_sdc -no_timestamp -digits 6 $out/${design}_$mode.written
 set units [format "set_units -time %s%s -capacitance %s%s" \
   [sta::unit_scale_abbreviation time] [sta::unit_suffix time] \
   [sta::unit_scale_abbreviation capacitance] [sta::unit_suffix capacitance]]
-set written [open $out/${design}_$mode.written]
-set sdc [open $out/${design}_$mode.sdc w]
+set written [open $stem.written]
+set sdc [open $stem.sdc w]
+puts $sdc "# $design, mode $mode, corner $corner: written by scripts/handoff_sdc.tcl"
+puts $sdc "# from constraints/${design}_$mode.sdc on the final database; for this corner only."
 puts $sdc $units
 puts -nonewline $sdc [read $written]
 close $written
 close $sdc
-file delete $out/${design}_$mode.written
-
-# REFERENCE SLACK
-# A load set after timing has started is timed wrongly until the SPEF is
-# read again, so the figures are taken after a second read.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/${design}_$corner.spef
-}
-set figures [open $::env(LOG_DIR)/${design}_$mode.slack w]
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  puts $figures [format "%s %.6f %.6f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-close $figures
-puts "HANDOFF SDC $design $mode written"
+file delete $stem.written
+puts "HANDOFF SDC $design $mode $corner written"
