@@ -45,8 +45,8 @@ rest on an SRAM arc are estimates.
 | die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 | 72,272 um2 |
 | placed cells | about 109,000 in all | 45,754 | 26,007 | 27,477 |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | | |
-| equivalence with the RTL | both top netlists | | pass | pass |
+| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 | 64.0, 1.000 |
+| equivalence with the RTL | both top netlists | pass | pass | pass |
 | kept pins | identical between outlines | | | 873 identical, 134 south pins 5.940 um higher |
 
 ## Build and test
