@@ -38,7 +38,7 @@ rest on an SRAM arc are estimates.
 | hold at SS and FF | no negative slack | +35.8 ps, +8.7 ps | +17.6 ps, +7.3 ps | +24.6 ps, +6.0 ps |
 | flat timing, setup SS / hold FF | no negative slack | | +12.2 ps / +3.4 ps | +6.7 ps / +6.0 ps |
 | static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.811% / 0.832% (own check, SRAMs at Liberty power); sign-off cannot run | 1.85% / 1.52% | 1.86% / 1.51% |
-| port-register skew | 50 ps (5% of the period) | 17.1 ps | 41.2 ps | 40.7 ps (own check 49.9 ps) |
+| port-register skew | 50 ps (5% of the period) | 16.5 ps | 41.2 ps | 40.7 ps (own check 49.9 ps) |
 | SLVT share | at most 25% of cells | 0 | 0 (of 209,023 with the partitions) | pass |
 | idle standard-cell power | at most 15% of full load | | 5.8% | 5.9% |
 | channels between partitions | at most 10 um | | 9.984 / 9.960 um | pass |
