@@ -29,9 +29,14 @@ value is 0.0, so neither power nor IR drop can run, and the recorded power
 figure is missing. Every other check passed with the figures recorded before
 (setup +4.8 ps at SS, hold +8.7 ps at FF, DRC and LVS). The old ``tool:``
 row, which said that the limit loaded each SRAM 2 mW above its Liberty power,
-no longer applies and was removed. Three new rows stand in
-``signoff/pending``, for ``power``, ``ir`` and ``record``, each with a reason
-that starts with ``tool:``. With them the partition ends SIGNOFF OPEN.
+no longer applies and was removed. New rows stand in ``signoff/pending``
+for ``power`` and ``ir``, each with a reason that starts with ``tool:``. A
+third row, for ``record``, stood until the partition's sign-off in
+``make signoff`` (``release_1_1``) recorded its figures with ``--record``,
+which left ``power_mw`` out of ``runs/signoff.csv``. With the two rows and
+that file the partition's run ends::
+
+   SIGNOFF OPEN rhe_partition (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, goals
 
 Own IR check
 ------------

@@ -37,9 +37,19 @@ folder, at 08:19 UTC. Times are wall-clock minutes.
 ==================  ========  ========  ========  ==============================
 part                start     end       minutes   result
 ==================  ========  ========  ========  ==============================
-partition-flow      08:19     running             synthesis to global route in
-                                                  37 minutes
+partition-flow      08:19     10:29     130       synthesis to the three timing
+                                                  views, every stage built
+partition-signoff   10:29     10:47     18        SIGNOFF OPEN, 25 passed, open
+                                                  on power and ir (``tool:``)
+top-flow            10:29     running
 ==================  ========  ========  ========  ==============================
+
+The partition's figures equal those of its earlier builds: setup +4.8 ps at
+SS, hold +8.7 ps at FF, 45,754 placed cells, no DRC marker, port skew
+16.5 ps. In the clone, which has no lock folder beside it, the lock check
+had nothing to compare (N/A), and ``--record`` renewed ``runs/signoff.csv``
+for the partition, leaving out ``power_mw``, which the run could not
+measure. That file was taken into the repository.
 
 The run goes on after the commit that records it. The strip revision's
 flow follows the top's ECO round, so on this machine the whole target takes

@@ -13,7 +13,6 @@ rhe_partition,excepted_endpoints,0
 rhe_partition,exceptions,4
 rhe_partition,hold_slack_ns,0.008654
 rhe_partition,period_ns,1
-rhe_partition,power_mw,42.3822
 rhe_partition,setup_slack_ns,0.004841
 rhe_partition,synth_cells,42620
 rhe_partition,timed_endpoints,19268

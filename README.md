@@ -17,7 +17,7 @@ the first outline (`rhe_top`) and the south-strip revision (`rhe_top_strip`),
 
 The design is **not signed off**. Every check of both outlines passes except
 the levels check, which reads the partition's verdict, and the partition ends
-SIGNOFF OPEN on three `tool:` rows: the locked limits set `power.macro_mw` to
+SIGNOFF OPEN on two `tool:` rows: the locked limits set `power.macro_mw` to
 0.0 for its SRAMs, and `signoff` 1.6d refuses any value that is not above
 zero, so the partition's power and IR-drop checks cannot run. The own check
 `scripts/partition_ir.tcl` stands in for the IR drop (see below).
@@ -91,7 +91,7 @@ the sign-off run's worst setup and hold within 0.5 ps (`make handoff`,
 
 Open:
 
-- The partition's `power`, `ir` and `record` items are `tool:` rows in
+- The partition's `power` and `ir` items are `tool:` rows in
   `signoff/pending`. The own IR check reads 0.811% on VDD and 0.832% on VSS
   with each SRAM at its own Liberty power under the workload (2.8 to 5.5 mW).
   The same check with 2 mW added to each SRAM reads 1.377% and 1.421%, where
