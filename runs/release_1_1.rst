@@ -41,7 +41,9 @@ partition-flow      08:19     10:29     130       synthesis to the three timing
                                                   views, every stage built
 partition-signoff   10:29     10:47     18        SIGNOFF OPEN, 25 passed, open
                                                   on power and ir (``tool:``)
-top-flow            10:29     running
+top-flow            10:29     13:17     168       synthesis to the ECO round
+top-signoff         13:17     running
+strip-flow          13:17     running
 ==================  ========  ========  ========  ==============================
 
 The partition's figures equal those of its earlier builds: setup +4.8 ps at
@@ -50,6 +52,12 @@ SS, hold +8.7 ps at FF, 45,754 placed cells, no DRC marker, port skew
 had nothing to compare (N/A), and ``--record`` renewed ``runs/signoff.csv``
 for the partition, leaving out ``power_mw``, which the run could not
 measure. That file was taken into the repository.
+
+The top's flow routed with the same marker counts as the earlier builds
+(383, 218 and 48 at the router's fourth to sixth iterations), its ECO round
+read +12.19 ps of setup and +7.30 ps of hold on its own extraction as before,
+and the final netlists of both levels equal those of the earlier build on
+this machine byte for byte.
 
 The run goes on after the commit that records it. The strip revision's
 flow follows the top's ECO round, so on this machine the whole target takes
