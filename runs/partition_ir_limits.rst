@@ -150,3 +150,18 @@ cells fewer. Every run on the database of ``244b364`` reads 26,007.
 The strip revision's sign-off was not run again. Its database has not been
 rebuilt on this machine, and it takes the same 42.38 mW a partition that its
 last run took from the partition's own run.
+
+Second attempt
+--------------
+
+The ``tool:`` rows were tried again at ``ec6a7f3`` with the same command
+(signoff 1.6d), on the same database, with ``signoff run
+signoff/rhe_partition.toml --only power,ir -j 4`` in a folder of its own. The
+command stops on the locked value as before, so both rows stay:
+
+.. code-block:: text
+
+   OPEN  power        0 of 1 items passed, 393 s
+           error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed, 393 s
+   SIGNOFF PARTIAL rhe_partition (not signed off): 0 passed; open: power, ir

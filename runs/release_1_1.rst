@@ -59,7 +59,32 @@ read +12.19 ps of setup and +7.30 ps of hold on its own extraction as before,
 and the final netlists of both levels equal those of the earlier build on
 this machine byte for byte.
 
-The run goes on after the commit that records it. The strip revision's
-flow follows the top's ECO round, so on this machine the whole target takes
-longer than one working session, and it is started again on the same build
-folder until it ends.
+The first start was stopped during the top's sign-off and the strip
+revision's flow, which ended both.
+
+The second start was from a clean checkout of ``ec6a7f3``, which changes
+only records against ``2988f08``, on the same build folder, at 13:46 UTC.
+The keys found the partition and the top built, so only the sign-off runs
+repeated, and the strip revision's flow went on from its placement:
+
+==================  ========  ========  ========  ==============================
+part                start     end       minutes   result
+==================  ========  ========  ========  ==============================
+partition-flow      13:46     13:46     0         every stage up to date
+partition-signoff   13:46     14:00     15        SIGNOFF OPEN, 25 passed, open
+                                                  on power and ir (``tool:``)
+top-flow            13:46     13:46     0         every stage up to date
+top-signoff         14:00     14:38     37        SIGNOFF OPEN, 27 passed, open
+                                                  on levels
+own-checks          14:38     14:49     11        OWN CHECKS PASS
+idle-power          14:49     15:20     30        5.8%, IDLE POWER PASS
+flat-timing         15:20     15:27     7         FLAT TIMING PASS
+xcheck              15:27     15:27     0         XCHECK PASS
+strip-flow          14:00     running
+==================  ========  ========  ========  ==============================
+
+The top's sign-off read the same figures as its run at ``2988f08`` on the
+database of ``244b364``: setup +12.19 ps at SS, hold +7.30 ps at FF,
+252.072 mW, 1.8467% on VDD and 1.5209% on VSS, port skew 41.2 ps, 26,007
+placed cells and no DRC marker. The strip revision's detailed route started
+at 14:23 and reached no violation at its twelfth iteration, at about 15:50.

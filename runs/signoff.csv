@@ -32,7 +32,7 @@ rhe_top,exceptions,25
 rhe_top,hold_slack_ns,0.007301
 rhe_top,max_delays_ns,1
 rhe_top,period_ns,1
-rhe_top,power_mw,252.081
+rhe_top,power_mw,252.072
 rhe_top,setup_slack_ns,0.012192
 rhe_top,synth_cells,19636
 rhe_top,timed_endpoints,22498
