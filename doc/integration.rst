@@ -87,9 +87,9 @@ libraries as shipped, the partition's shift SDC at SS read back setup
 +5,555.7 ps and hold +55.9 ps against +5,177.0 ps and +35.8 ps at sign-off,
 and the target failed.
 
-The strip revision's routed database (its sixth run with a last ECO) is
-built and has a full sign-off run that passes every check of its own (see
-the README); its views are written by the same target from that database.
+The strip revision's routed database (its ECO round with a last ECO) has a
+full sign-off run in which every check of its own passes (see the README),
+and its views are written by the same target from that database.
 
 Outlines and pins
 -----------------
@@ -308,13 +308,15 @@ typical-only, so every figure here is an estimate.
 =========  =====  ===============  ===============  ===========================
 level      share  VDD              VSS              run
 =========  =====  ===============  ===============  ===========================
-top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off at ``2988f08``
-                                                    on the database of
-                                                    ``244b364``
-strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off, last ECO,
-                                                    ``c62ffa9``
-partition  1%     0.811% (5.7 mV)  0.832% (5.8 mV)  own check at ``2988f08``
-                                                    (``make own-checks``)
+top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off in
+                                                    ``make signoff`` at
+                                                    ``ec6a7f3``
+strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off in
+                                                    ``make signoff`` at
+                                                    ``ec6a7f3``
+partition  1%     0.811% (5.7 mV)  0.832% (5.8 mV)  own check in
+                                                    ``make signoff`` at
+                                                    ``ec6a7f3``
 =========  =====  ===============  ===============  ===========================
 
 The drops of the two levels add. Against the 3% per rail:

@@ -57,6 +57,9 @@ strip, last ECO          c62ffa9  sign-off      +9.0  0       +6.0  0         0 
 partition, new machine   d806859  sign-off      +4.8  0       +8.7  0         0      6,245     clean_rebuild
 partition, limits L-1    2988f08  sign-off      +4.8  0       +8.7  0         0      6,245     partition_ir_limits
 top, limits L-1          2988f08  sign-off      +12   0       +7.3  0         0      3,974     partition_ir_limits
+partition, make signoff  ec6a7f3  sign-off      +4.8  0       +8.7  0         0      6,245     release_1_1
+top, make signoff        ec6a7f3  sign-off      +12   0       +7.3  0         0      3,974     release_1_1
+strip, make signoff      ec6a7f3  sign-off      +8.7  0       +6.0  0         0      4,123     release_1_1
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
 
 History
@@ -103,4 +106,4 @@ same figures at ``ecbcfcc`` and, on a new machine, at ``d806859``
 (``clean_rebuild``). The limits' change for the partition's SRAM power and
 the sign-off command's refusal of it are in ``partition_ir_limits``, the
 hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for
-release 1.1 in ``release_1_1``.
+release 1.1, its release runs and its figures in ``release_1_1``.

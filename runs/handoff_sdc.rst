@@ -57,6 +57,8 @@ rhe_partition   func    -0.00 / +0.00   -0.00 / -0.00   +0.00 / -0.00
 rhe_partition   shift   +0.00 / +0.00   -0.00 / -0.00   +0.00 / -0.00
 rhe_top         func    +0.00 / -0.00   -0.00 / -0.00   +0.00 / -0.00
 rhe_top         shift   -0.00 / -0.00   -0.00 / -0.00   +0.00 / -0.00
+rhe_top_strip   func    +0.00 / +0.00   -0.00 / +0.00   +0.00 / +0.00
+rhe_top_strip   shift   -0.00 / +0.00   +0.00 / +0.00   -0.00 / +0.00
 ==============  ======  ==============  ==============  ==============
 
 The partition was read against its sign-off run at ``2988f08``, the first
@@ -71,7 +73,12 @@ rhe_partition   func    +4.84 / +35.85       +112.18 / +20.12     +166.37 / +8.6
 rhe_partition   shift   +5,176.97 / +35.85   +5,384.44 / +20.12   +5,501.29 / +8.65
 rhe_top         func    +12.19 / +17.59      +122.14 / +13.07     +180.02 / +7.30
 rhe_top         shift   +545.51 / +17.59     +672.31 / +13.07     +738.99 / +7.30
+rhe_top_strip   func    +8.70 / +23.97       +116.93 / +11.54     +175.31 / +6.04
+rhe_top_strip   shift   +537.11 / +23.97     +668.93 / +11.54     +736.57 / +6.04
 ==============  ======  ===================  ===================  ===================
 
-The strip revision's database has not been rebuilt on this machine, so its
-read-back waits for the strip's stages in ``make signoff``.
+The strip revision was read back in ``make handoff-rhe_top_strip`` on the
+databases of the ``make signoff`` of release 1.1, against that run's
+sign-off report (``release_1_1``). The partition and the first outline were
+read back there too, with the same differences. Every mode and corner of
+the three levels lies within 0.01 ps of sign-off.

@@ -52,8 +52,8 @@ rhe_top_strip,exceptions,25
 rhe_top_strip,hold_slack_ns,0.006039
 rhe_top_strip,max_delays_ns,1
 rhe_top_strip,period_ns,1
-rhe_top_strip,power_mw,252.742
-rhe_top_strip,setup_slack_ns,0.008961
+rhe_top_strip,power_mw,252.734
+rhe_top_strip,setup_slack_ns,0.008704
 rhe_top_strip,synth_cells,19636
 rhe_top_strip,timed_endpoints,22498
-rhe_top_strip,wire_length_um,374878
+rhe_top_strip,wire_length_um,374880

@@ -11,9 +11,9 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`. It ships in two outlines:
 the first outline (`rhe_top`) and the south-strip revision (`rhe_top_strip`),
 5.94 um lower with the same west, east and north pins.
 
-![First outline after its ECO round (244b364)](runs/images/rhe_top_route.png)
+![First outline after its ECO round (make signoff)](runs/images/rhe_top_route.png)
 
-![South-strip revision after its last ECO (c62ffa9)](runs/images/rhe_top_strip_route.png)
+![South-strip revision after its last ECO (make signoff)](runs/images/rhe_top_strip_route.png)
 
 The design is **not signed off**. Every check of both outlines passes except
 the levels check, which reads the partition's verdict, and the partition ends
@@ -24,25 +24,26 @@ zero, so the partition's power and IR-drop checks cannot run. The own check
 
 ## Targets and results
 
-Partition: sign-off run at `2988f08` on the frozen ECO'd database
-(`runs/partition_ir_limits.rst`). First outline: sign-off run at `2988f08` on
-the database of `244b364`, own checks and flat timing on the same database
-(`runs/partition_ir_limits.rst`, `runs/clean_rebuild.rst`). Strip revision:
-sign-off run and own checks on its last ECO, `c62ffa9`
-(`runs/strip_last_eco.rst`). The SRAM models are typical-only, so figures that
-rest on an SRAM arc are estimates.
+Every figure comes from one `make signoff` into an empty build folder,
+started from a clean checkout of `2988f08` and again on the same folder from
+one of `ec6a7f3`, which changes only records (`runs/release_1_1.rst`): the
+sign-off runs of the second start with `--record`, the own checks, idle
+power and flat timing on the same databases. The strip revision's own
+checks also ran beside its sign-off, on the same databases, in a folder of
+their own. The SRAM models are typical-only, so figures that rest on an SRAM
+arc are estimates.
 
 | target | specification | partition | first outline | strip revision |
 |---|---|---|---|---|
-| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +4.8 ps, +5,177 ps | +12.2 ps, +545.5 ps | +9.0 ps, +537.1 ps |
-| hold at SS and FF | no negative slack | +35.8 ps, +8.7 ps | +17.6 ps, +7.3 ps | +24.6 ps, +6.0 ps |
-| flat timing, setup SS / hold FF | no negative slack | | +12.2 ps / +3.4 ps | +6.7 ps / +6.0 ps |
+| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +4.8 ps, +5,177 ps | +12.2 ps, +545.5 ps | +8.7 ps, +537.1 ps |
+| hold at SS and FF | no negative slack | +35.8 ps, +8.7 ps | +17.6 ps, +7.3 ps | +24.0 ps, +6.0 ps |
+| flat timing, setup SS / hold FF | no negative slack | | +12.2 ps / +3.4 ps | +6.6 ps / +6.0 ps |
 | static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.811% / 0.832% (own check, SRAMs at Liberty power); sign-off cannot run | 1.85% / 1.52% | 1.86% / 1.51% |
 | port-register skew | 50 ps (5% of the period) | 16.5 ps | 41.2 ps | 40.7 ps (own check 49.9 ps) |
-| SLVT share | at most 25% of cells | 0 | 0 (of 209,023 with the partitions) | pass |
+| SLVT share | at most 25% of cells | 0 | 0 (of 209,023 with the partitions) | 0 (of 210,493) |
 | idle standard-cell power | at most 15% of full load | | 5.8% | 5.9% |
-| channels between partitions | at most 10 um | | 9.984 / 9.960 um | pass |
-| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 | 72,272 um2 |
+| channels between partitions | at most 10 um | | 9.984 / 9.960 um | 9.984 / 9.960 um |
+| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 | 387.9 x 186.3 um, 72,272 um2 |
 | placed cells | about 109,000 in all | 45,754 | 26,007 | 27,477 |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
 | long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 | 64.0, 1.000 |
@@ -79,15 +80,22 @@ starts from that layout. The RTL last changed at `b777252`.
   that commit's README. `signoff run --release` ended SIGNOFF FAIL on every
   configuration: the partition on its ir item, the first outline on levels,
   the strip revision on slack, electrical and levels.
-- **1.1**: not released. It waits for one `make signoff` from a clean
-  checkout to end (`runs/release_1_1.rst`).
+- **1.1** (tag `v1.1`): not signed off. It was cut from the databases of
+  that `make signoff`. The tagged commit changes only records against
+  `ec6a7f3`. `signoff run --release` ended SIGNOFF
+  FAIL on every configuration: the partition on power and ir (the `tool:`
+  rows below), the first outline and the strip revision on levels, which
+  reads the partition's verdict. Every other check passed
+  (`runs/release_1_1.rst`).
 
 ## Closed and open
 
 Closed since 1.0: the strip revision's setup, hold, slew and port skew
-(`c62ffa9`); the hand-off SDCs now come one per mode and corner and read back
-the sign-off run's worst setup and hold within 0.5 ps (`make handoff`,
-`runs/handoff_sdc.rst`).
+(`c62ffa9`, rebuilt in `make signoff`); the hand-off SDCs come one per mode
+and corner and read back the sign-off run's worst setup and hold within
+0.5 ps at every level (`make handoff`, `runs/handoff_sdc.rst`); one
+`make signoff` from a clean checkout ran every level to sign-off
+(`runs/release_1_1.rst`).
 
 Open:
 
@@ -98,13 +106,11 @@ Open:
   the command read 1.3731% and 1.4157%. Because the partition's own run
   cannot measure its power, the tops take the 42.38 mW that the command last
   measured for it, with 2 mW added to each SRAM (`signoff/rhe_top.toml`).
-- `make signoff` from a clean checkout has not yet run to its end on this
-  machine, so the table above comes from separate runs
-  (`runs/release_1_1.rst`).
 - The chip grid is assumed (M8 straps at 20 um), since the requirements give
   no bump plan.
-- Four of the top's mutants survive the bench (26 of 30 killed), listed in
-  `runs/top_closure.rst`.
+- The bench leaves mutants alive: in the top 4 of 30 and 1 of 20 control
+  mutants, in the partition 2 of 30 and 2 of 20, each level within its bar
+  (`runs/release_1_1.rst`).
 - The design is larger than the plan's estimate (45,754 cells a partition
   against 24,000), so the die grew to 388 x 192 um. `HASH_LANES` is 4
   (`runs/trial_synthesis.rst`).
