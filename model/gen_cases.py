@@ -550,6 +550,56 @@ def word_end(lanes):
     return case
 
 
+# WORD CORNERS
+# Both settings share one layout. The tag fills bytes 12 and 13 of the first
+# link word and the left field's length prefix bytes 14 and 15. The left
+# lengths put the middle prefix at byte 0, 1 or 2 of the word two on, and the
+# middle lengths end that field up to two bytes before the word's end or one
+# byte past it. Each pair of lengths fills four consecutive rows, so every
+# partition meets every pair.
+
+CORNER_COLUMNS = [
+    Column("code", UINT, width=2),
+    Column("tag", CHAR, width=2, ascii=True),
+    Column("left", VARCHAR, strip=True),
+    Column("middle", VARBINARY),
+    Column("right", VARCHAR, latin1=True, strip=True),
+]
+CORNER_KEYS_B = {"tag", "left", "middle", "right"}
+CORNER_NULLS = [set(), {"tag"}, set(), {"middle"}]
+
+
+def word_corners(lanes):
+    schema = Schema(CORNER_COLUMNS)
+    case = Case("word_corners", lanes, schema.descriptors(), schema.descriptors(CORNER_KEYS_B),
+                tables=(1, 0), copies=(0, 1))
+    rng = case.rng
+    for left in (16, 17, 18):
+        for middle in (11, 12, 13):
+            for nulls in CORNER_NULLS:
+                values = {"code": random_integer(rng, 2), "tag": rng.choice([b"Ab", b"z ", b"  ", b"Q\xc0"]),
+                          "left": solid_text(rng, left), "middle": rng.randbytes(middle),
+                          "right": mixed_text(rng, rng.randrange(100))}
+                case.add(schema.row(values, nulls))
+    return case
+
+
+# SINGLE WORDS
+# Every row is one 14-byte link word with one column, so a partition finishes a
+# row a cycle once rows wait in its staging buffer. Settings B reads the same
+# four bytes as a FLOAT.
+
+def single_word(lanes):
+    schema = Schema([Column("value", INT, width=4)])
+    case = Case("single_word", lanes, schema.descriptors(),
+                Schema([Column("value", FLOAT, width=4)]).descriptors(), tables=(2, 1), copies=(1, 0))
+    rng = case.rng
+    for _ in range(512):
+        nulls = {"value"} if rng.random() < 0.05 else set()
+        case.add(schema.row({"value": random_float(rng, 4)}, nulls))
+    return case
+
+
 BUILDERS = {
     "workload_long": workload_long,
     "workload_short": workload_short,
@@ -561,6 +611,8 @@ BUILDERS = {
     "last_fixed": last_fixed,
     "last_variable": last_variable,
     "word_end": word_end,
+    "word_corners": word_corners,
+    "single_word": single_word,
 }
 
 

@@ -106,4 +106,6 @@ same figures at ``ecbcfcc`` and, on a new machine, at ``d806859``
 (``clean_rebuild``). The limits' change for the partition's SRAM power and
 the sign-off command's refusal of it are in ``partition_ir_limits``, the
 hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for
-release 1.1, its release runs and its figures in ``release_1_1``.
+release 1.1, its release runs and its figures in ``release_1_1``. The tests
+added for the mutants that release 1.1 left alive are in
+``mutant_survivors``.

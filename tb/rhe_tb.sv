@@ -1206,6 +1206,16 @@ module rhe_tb;
           spaced_rows(setting == SettingA ? ExpectA : ExpectB, pass);
       end
     end
+
+    // Columns and length prefixes at word corners, streamed and then spaced
+    load_case("word_corners");
+    for (int setting = SettingA; setting <= SettingB; setting++) begin
+      wait_engine_idle($sformatf("before the rows of %s", case_name));
+      commit_into_standby(setting, $sformatf("commit of the rows of %s", case_name));
+      queue_rows(0, case_rows, setting == SettingA ? ExpectA : ExpectB);
+      wait_results(20000, $sformatf("streamed rows of %s", case_name));
+      spaced_rows(setting == SettingA ? ExpectA : ExpectB, setting);
+    end
   endtask
 
   // RUN: COMMIT BEHIND A LONG ROW
@@ -1267,13 +1277,9 @@ module rhe_tb;
     wait_engine_idle("after the paused row");
   endtask
 
-  // RUN: TLAST INTO A FULL BUFFER
-  task automatic run_tlast_full();
+  // Waits with the result port held until ingress has stalled for 64 cycles
+  task automatic wait_ingress_stall();
     int waited;
-    load_case("workload_short");
-    bring_up(SettingA, 1'b0);
-    ready_hold_low = 1'b1;
-    queue_rows(0, case_rows, ExpectA);
     waited = 0;
     while (stall_cycles < 64) begin
       @(negedge clk_core);
@@ -1281,10 +1287,10 @@ module rhe_tb;
       if (sending_done()) fail("every row was taken with the result port held; the buffer never filled");
       if (waited > 20000) fail("ingress never stalled with the result port held");
     end
-    drop_after_last = 1'b1;
-    wait_core_cycles(50);
+  endtask
 
-    // Let a few results out at a time so that the buffer refills behind them
+  // Lets a few results out at a time so that the buffer refills behind them
+  task automatic release_results_in_bursts();
     for (int round = 0; round < 8; round++) begin
       ready_hold_low = 1'b0;
       wait_core_cycles(4);
@@ -1292,6 +1298,18 @@ module rhe_tb;
       wait_core_cycles(60);
     end
     ready_hold_low = 1'b0;
+  endtask
+
+  // RUN: TLAST INTO A FULL BUFFER
+  task automatic run_tlast_full();
+    load_case("workload_short");
+    bring_up(SettingA, 1'b0);
+    ready_hold_low = 1'b1;
+    queue_rows(0, case_rows, ExpectA);
+    wait_ingress_stall();
+    drop_after_last = 1'b1;
+    wait_core_cycles(50);
+    release_results_in_bursts();
     wait_results(20000, "rows behind the full buffer");
     drop_after_last = 1'b0;
 
@@ -1301,6 +1319,18 @@ module rhe_tb;
     commit_into_standby(SettingA, "commit of the long rows");
     paused_row_round(15, 1, 2, 22, 22);
     paused_row_round(16, 1, 2, 8, 4);
+
+    // Single-word rows behind the held result port
+    // Each partition's staging buffer fills with rows of one cycle each, so
+    // every burst meets results that a partition finished a cycle apart.
+    load_case("single_word");
+    wait_engine_idle("before the single-word rows");
+    commit_into_standby(SettingA, "commit of the single-word rows");
+    ready_hold_low = 1'b1;
+    queue_rows(0, case_rows, ExpectA);
+    wait_ingress_stall();
+    release_results_in_bursts();
+    wait_results(20000, "single-word rows behind the held result port");
   endtask
 
   // RUN: CATALOG AND REGISTER ACCESSES

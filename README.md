@@ -108,9 +108,10 @@ Open:
   measured for it, with 2 mW added to each SRAM (`signoff/rhe_top.toml`).
 - The chip grid is assumed (M8 straps at 20 um), since the requirements give
   no bump plan.
-- The bench leaves mutants alive: in the top 4 of 30 and 1 of 20 control
-  mutants, in the partition 2 of 30 and 2 of 20, each level within its bar
-  (`runs/release_1_1.rst`).
+- Five mutants outlive the bench: four of the top's 30 and one of the
+  partition's 20 control mutants. Each changes only power or latency, which
+  the ports do not show. Two new cases catch the other four survivors of
+  release 1.1 (`runs/mutant_survivors.rst`).
 - The design is larger than the plan's estimate (45,754 cells a partition
   against 24,000), so the die grew to 388 x 192 um. `HASH_LANES` is 4
   (`runs/trial_synthesis.rst`).
