@@ -82,11 +82,11 @@ flat-timing         15:20     15:27     7         FLAT TIMING PASS
 xcheck              15:27     15:27     0         XCHECK PASS
 strip-flow          14:00     17:59     239       tree, route, final stage, ECO
                                                   round, last ECO
-strip-signoff       17:59     running             sign-off 17:59 to 18:44,
+strip-signoff       17:59     19:15     76        sign-off 17:59 to 18:44,
                                                   SIGNOFF OPEN, 29 passed, open
-                                                  on levels; then the pin
-                                                  comparison and own checks
-                                                  running at this record
+                                                  on levels; STRIP PINS CHECK
+                                                  PASS, STRIP OWN CHECKS PASS
+                                                  (idle 5.9%, flat timing)
 ==================  ========  ========  ========  ==============================
 
 The top's sign-off read the same figures as its run at ``2988f08`` on the
@@ -126,11 +126,14 @@ placed cells             27,477           27,477
 DRC markers              0                0
 =======================  ===============  ===============
 
-So that the session could end with the strip revision's own checks read,
-the pin comparison and the own checks were also run beside the strip's
-sign-off from 18:00, on the same databases, with ``make strip-pins
-STRIP_PINS_LOG=...`` and ``make strip-own-checks STRIP_VIEW=...`` pointing
-at a folder of their own. Both passed:
+The target ended at 19:15 with ``SIGNOFF TARGET PASS``, which says that
+every part ran to its end without failing, not that any level is signed off.
+The second start took 5 h 29 min. The pin comparison and the strip's own
+checks had also been run beside its sign-off from 18:00, on the same
+databases, with ``make strip-pins STRIP_PINS_LOG=...`` and
+``make strip-own-checks STRIP_VIEW=...`` pointing at a folder of their own,
+so that their results were known before the target reached them. Both runs
+read the same lines:
 
 .. code-block:: text
 

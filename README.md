@@ -28,10 +28,8 @@ Every figure comes from one `make signoff` into an empty build folder,
 started from a clean checkout of `2988f08` and again on the same folder from
 one of `ec6a7f3`, which changes only records (`runs/release_1_1.rst`): the
 sign-off runs of the second start with `--record`, the own checks, idle
-power and flat timing on the same databases. The strip revision's own
-checks also ran beside its sign-off, on the same databases, in a folder of
-their own. The SRAM models are typical-only, so figures that rest on an SRAM
-arc are estimates.
+power and flat timing on the same databases. The SRAM models are
+typical-only, so figures that rest on an SRAM arc are estimates.
 
 | target | specification | partition | first outline | strip revision |
 |---|---|---|---|---|
