@@ -375,6 +375,70 @@ def malformed(lanes):
     return case
 
 
+# STRIP OVERRUN
+# Faulty rows whose key CHAR or VARCHAR with strip set runs past the row end,
+# each followed by a good row. The strip holds a chunk of such a column when
+# the record that ends the row arrives, with no bytes and no column of its own.
+
+OVERRUN_COLUMNS = [
+    Column("id", BINARY, width=20),
+    Column("name", CHAR, width=60, strip=True),
+    Column("note", VARCHAR, strip=True),
+]
+OVERRUN_KEYS_B = {"name", "note"}
+
+
+def strip_overrun(lanes):
+    schema = Schema(OVERRUN_COLUMNS)
+    case = Case("strip_overrun", lanes, schema.descriptors(), schema.descriptors(OVERRUN_KEYS_B),
+                tables=(2, 1), copies=(0, 1))
+    rng, size = case.rng, case.size
+
+    def good():
+        name = string_field(rng, size, 60)[:60]
+        note = string_field(rng, size, 80)
+        return schema.row({"id": rng.randbytes(20), "name": name, "note": note})
+
+    def cut(row, length):
+        return with_length(row[:length], length)
+
+    def framed(row):
+        return bus_beats(row, case.filler)
+
+    letters = bytes(HEADER_BYTES) + b"A" * 35
+    faulty = [framed(with_length(letters, 45))]
+
+    # CHAR cut short
+    for length in (31, 33, 40, 46, 47, 50, 55, 60, 64):
+        for text in (b"B" * 60, b"x" + b" " * 59, b" " * 60, mixed_text(rng, 30)):
+            row = schema.row({"id": rng.randbytes(20), "name": text, "note": b""})
+            faulty.append(framed(cut(row, length)))
+
+    # VARCHAR cut short, within the first beats and past them
+    fixed = HEADER_BYTES + 20 + 60
+    for present in (0, 1, 5, size, size + 3, 2 * size + 1, 40, 100, 150):
+        for text in (printable(rng, 300), b"q" + b" " * 299, b" " * 300):
+            row = schema.row({"id": rng.randbytes(20), "name": mixed_text(rng, 20), "note": text})
+            faulty.append(framed(cut(row, fixed + 2 + present)))
+
+    # null columns cut short, and rows that the bus marks faulty as well
+    null_name = schema.row({"id": rng.randbytes(20), "note": b"n" * 50}, {"name"})
+    faulty.append(framed(cut(null_name, 45)))
+    null_note = schema.row({"id": rng.randbytes(20), "name": b"N", "note": b"z" * 90}, {"note"})
+    faulty.append(framed(cut(null_note, fixed + 20)))
+    faulty.append(with_keep(framed(with_length(letters, 45)), 0, keep_of(45) & ~(1 << 7)))
+    long_row = cut(schema.row({"id": rng.randbytes(20), "name": b"L", "note": printable(rng, 300)}),
+                   fixed + 2 + 100)
+    faulty.append(with_keep(framed(long_row), 0, FULL_KEEP >> 1))
+
+    for beats in faulty:
+        case.add_beats(beats)
+        case.add(good())
+    for _ in range(8):
+        case.add(good())
+    return case
+
+
 # LIMITS
 
 def limits(lanes):
@@ -605,6 +669,7 @@ BUILDERS = {
     "workload_short": workload_short,
     "mixed": mixed,
     "malformed": malformed,
+    "strip_overrun": strip_overrun,
     "limits": limits,
     "commit_long": commit_long,
     "small": small,

@@ -82,6 +82,7 @@ module rhe_space_strip #(
   // DECISION
   logic held;
   logic pending;
+  logic column_end;
   logic count_blank;
   logic close_blank;
   logic release_held;
@@ -94,8 +95,13 @@ module rhe_space_strip #(
   assign pending = hold_valid && hold_pending;
   assign take = in_valid && advance && !replay;
 
-  assign count_blank = held && take && in_blank && !in_final;
-  assign close_blank = held && take && in_blank && in_final;
+  // The record that ends a faulty row carries no bytes and is not final, as
+  // its column never ended. It must close the column, or the row end and its
+  // error are counted as a space chunk and lost.
+  assign column_end = in_final || in_row_end;
+
+  assign count_blank = held && take && in_blank && !column_end;
+  assign close_blank = held && take && in_blank && column_end;
   assign release_held = held && take && !in_blank;
   assign emit = replay || pending || close_blank || release_held;
   assign load_hold = take && !(held && in_blank);
@@ -171,8 +177,8 @@ module rhe_space_strip #(
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_pending <= !in_strip || in_final;
-    hold_trim <= in_strip && in_final;
+    hold_pending <= !in_strip || column_end;
+    hold_trim <= in_strip && column_end;
     hold_data <= in_data;
     hold_length <= in_length;
     hold_first <= in_first;

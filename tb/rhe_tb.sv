@@ -974,6 +974,17 @@ module rhe_tb;
     wait_commit(copy_of[SettingB], "malformed, commit B");
     queue_rows(0, case_rows, ExpectB);
     wait_results(case_beats * 8 + 8000, "malformed rows, settings B");
+
+    // Key strings with strip set that run past the row end
+    load_case("strip_overrun");
+    wait_engine_idle("strip overrun, before commit A");
+    commit_into_standby(SettingA, "strip overrun, commit A");
+    queue_rows(0, case_rows, ExpectA);
+    wait_results(case_beats * 8 + 8000, "strip overrun rows, settings A");
+    wait_engine_idle("strip overrun, before commit B");
+    commit_into_standby(SettingB, "strip overrun, commit B");
+    queue_rows(0, case_rows, ExpectB);
+    wait_results(case_beats * 8 + 8000, "strip overrun rows, settings B");
   endtask
 
   // RUN: LIMITS
