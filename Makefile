@@ -417,8 +417,8 @@ flat-timing:
 # CI
 # From a clean checkout: the model, the sign-off groups that need no layout,
 # the partition through global placement with its gates, both levels'
-# constraints on their early databases, and the X check. A sign-off run that
-# ends OPEN or PARTIAL exits 0.
+# constraints on their early databases, the X check and the check of the
+# holding registers' loads. A sign-off run that ends OPEN or PARTIAL exits 0.
 
 .PHONY: ci
 ci:
@@ -432,6 +432,7 @@ ci:
 	$(MAKE) ABSTRACT_SOURCE=3_3_place_gp rhe_top-synth
 	signoff run signoff/rhe_top.toml --early $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base/1_2_yosys.v --out $(BUILD_DIR)/signoff/early_rhe_top
 	scripts/xcheck.sh
+	yosys -q -s scripts/check_held_loads.ys
 
 # OWN CHECKS
 # The project's own checks on both levels' databases of one stage (OWN_STAGE,

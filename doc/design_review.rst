@@ -198,6 +198,50 @@ in the same target. Flow results name their run record.
        starts a new row. Stated in the interface document.
      - ``core_reset``
      - pass, both levels
+   * - DR-19
+     - A faulty row whose key CHAR or VARCHAR with strip set runs more than
+       a chunk and a half past the row end. The space strip holds a chunk of
+       the column, and counts the record that ends the row (no bytes, no
+       column, not final) as a space chunk. The row end and its error never
+       reach the combine, so the partition takes the next row as the rest
+       of the column, or hangs when no row follows.
+     - serious
+     - The strip takes a record that ends the row as the end of the column,
+       in its space count, its close and the held chunk's flags.
+     - ``malformed`` (case ``strip_overrun``: 68 such rows among 144, CHAR
+       and VARCHAR, null and bus-faulty ones too, under both settings)
+     - pass, both levels; the run hangs on the RTL without the fix
+   * - DR-20
+     - A fabric reset while a catalog read waits for a reload of its copy.
+       The slave loads the next access into its holding registers seven
+       fabric cycles after the release, while the core still reads them
+       directly for the refusal check and the SRAM's enable, address and
+       data. In silicon the 42 bits arrive with no bound on their skew, so
+       a write can land mixed, in the active copy, or be answered as the cut
+       read and never be written.
+     - serious
+     - The core copies word, copy and data when it takes a catalog request
+       and drops an access whose request is withdrawn while it waits. An
+       assertion in the catalog checks that the holding registers equal the
+       copied values while an access is under way.
+     - ``fabric_reset`` (the reset swept over 12 fabric cycles into a read
+       that waits for a reload, then a write to the other copy)
+     - pass, both levels; the assertion fires on the RTL without the fix
+   * - DR-21
+     - The holding registers' load enables contained the synchronized fabric
+       reset, which asserts between clock edges. A reset edge inside the
+       setup window lets each holding bit and the request flop decide alone
+       whether the load happened, so a commit or catalog write can be
+       carried out with a mixed value.
+     - moderate
+     - The load enables are formed from fabric-domain flops alone (state,
+       settle count and the synchronized status and acknowledge). A request
+       raised at the reset edge then carries values that all loaded at that
+       edge.
+     - ``scripts/check_held_loads.ys`` in ``make ci``: no path from the
+       synchronized reset into the seven holding registers that does not
+       pass a flop. A zero-delay simulation cannot show the fault
+     - pass; the check fails on the RTL without the fix
 
 Strip revision
 --------------

@@ -194,8 +194,11 @@ module rhe_ahb_slave
   assign settled = &settle_count;
 
   // HOLDING REGISTERS
-  assign catalog_load = rst_n & (state == StateCatalogLoad) & settled & core_ready & ~catalog_acknowledge;
-  assign commit_load = rst_n & (state == StateCommitLoad) & settled & core_ready & ~commit_busy;
+  // The load enables come from flops alone. The synchronized reset asserts
+  // between edges, so in an enable it could load part of a value with the
+  // request that carries it.
+  assign catalog_load = (state == StateCatalogLoad) & settled & core_ready & ~catalog_acknowledge;
+  assign commit_load = (state == StateCommitLoad) & settled & core_ready & ~commit_busy;
 
   always_ff @(posedge clk) begin
     if (catalog_load) begin

@@ -32,6 +32,11 @@ module rhe_catalog (
 
   state_t      state;
   logic        request_seen;
+  logic        take;
+  logic        access_write;
+  logic        access_copy;
+  logic [7:0]  access_word;
+  logic [31:0] access_data;
   logic        write_refused;
   logic        access_free;
   logic [1:0]  reload_use;
@@ -50,18 +55,32 @@ module rhe_catalog (
     end
   end
 
+  // HELD ACCESS
+  // The request's values are copied when it is taken, so the access never
+  // reads the fabric's holding registers while it waits for the reload.
+  assign take = (state == StateIdle) & catalog_request & ~request_seen;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_write <= held_write;
+      access_copy <= held_copy;
+      access_word <= held_word;
+      access_data <= held_data;
+    end
+  end
+
   // ACCESS CHECK
-  assign write_refused = held_write & ((commit_open & (held_copy == commit_copy)) | (~commit_needed & (held_copy == active_copy)));
-  assign access_free = ~reload_use[held_copy];
+  assign write_refused = access_write & ((commit_open & (access_copy == commit_copy)) | (~commit_needed & (access_copy == active_copy)));
+  assign access_free = ~reload_use[access_copy];
 
   // SRAM ARBITER
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
       reload_use[copy] = reload_read & (commit_copy == 1'(copy));
-      access_use[copy] = (state == StateAccess) & ~write_refused & ~reload_use[copy] & (held_copy == 1'(copy));
+      access_use[copy] = (state == StateAccess) & ~write_refused & ~reload_use[copy] & (access_copy == 1'(copy));
       sram_enable[copy] = reload_use[copy] | access_use[copy];
-      sram_write[copy] = access_use[copy] & held_write;
-      sram_address[copy] = reload_use[copy] ? reload_address : held_word;
+      sram_write[copy] = access_use[copy] & access_write;
+      sram_address[copy] = reload_use[copy] ? reload_address : access_word;
     end
   end
 
@@ -70,7 +89,7 @@ module rhe_catalog (
     .enable       (sram_enable[0]),
     .write_enable (sram_write[0]),
     .address      (sram_address[0]),
-    .write_data   (held_data),
+    .write_data   (access_data),
     .read_data    (sram_read_data[0])
   );
 
@@ -79,7 +98,7 @@ module rhe_catalog (
     .enable       (sram_enable[1]),
     .write_enable (sram_write[1]),
     .address      (sram_address[1]),
-    .write_data   (held_data),
+    .write_data   (access_data),
     .read_data    (sram_read_data[1])
   );
 
@@ -93,7 +112,7 @@ module rhe_catalog (
     end else begin
       case (state)
         StateIdle: begin
-          if (catalog_request && !request_seen) begin
+          if (take) begin
             state <= StateAccess;
           end
         end
@@ -107,6 +126,10 @@ module rhe_catalog (
             state <= StateDone;
           end else if (access_free) begin
             state <= StateRead;
+          end else if (!catalog_request) begin
+            // Withdrawn by a fabric reset: give up before the fabric can
+            // load a new access
+            state <= StateIdle;
           end
         end
 
@@ -135,7 +158,14 @@ module rhe_catalog (
 
   always_ff @(posedge clk) begin
     if (state == StateRead) begin
-      catalog_read_data <= sram_read_data[held_copy];
+      catalog_read_data <= sram_read_data[access_copy];
+    end
+  end
+
+  // The fabric must not load its holding registers again under an access
+  always_ff @(posedge clk) begin
+    if (rst_n && state != StateIdle) begin
+      assert ({held_write, held_copy, held_word, held_data} == {access_write, access_copy, access_word, access_data});
     end
   end
 

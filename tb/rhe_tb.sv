@@ -48,6 +48,9 @@ module rhe_tb;
   localparam int CommitWaitLimit = 12;
   // A transfer in the first cycle after ahb_hresetn rises may wait this long.
   localparam int FabricReleaseWaitLimit = 2;
+  // A catalog access there waits two cycles of reset release and the
+  // seven-cycle settle on top of its 5 to 7 wait states.
+  localparam int CatalogReleaseWaitLimit = 13;
   localparam int AhbWaitLimit = 2000;
   // With the result port open, commit_busy of a commit behind one 4 KB row
   // falls well inside 2 us: 256 cycles of hashing, a reload of 64 cycles.
@@ -1070,6 +1073,9 @@ module rhe_tb;
     int lost_count;
     int done_count;
     string outcome;
+    int reload_copy;
+    int spare_table;
+    logic [31:0] kept;
 
     load_case("mixed");
     bring_up(SettingA, 1'b1);
@@ -1167,6 +1173,42 @@ module rhe_tb;
                        core_period_ns, lost_count, done_count));
     end
     set_core_period(nominal_core_period_ns);
+
+    // Fabric reset while a catalog read waits for a reload, 0 to 11 fabric
+    // cycles into the read, then a write to the other copy as the first
+    // transfer after the release. The write must be carried out with its own
+    // word and data, and the copy under reload must keep its contents.
+    reload_copy = active_copy;
+    spare_table = 0;
+    while (spare_table == int'(table_of[SettingA][1:0]) || spare_table == int'(table_of[SettingB][1:0]))
+      spare_table++;
+    read_word(catalog_address(reload_copy, 64 * int'(table_of[current][1:0])), 1'b0, AhbWaitLimit,
+              "catalog word before the cut reads", kept);
+    for (int round = 0; round < 12; round++) begin
+      commit_copy(reload_copy);
+      fork
+        ahb_transfer(TransNonseq, 1'b1, 1'b0,
+                     catalog_address(reload_copy, 64 * int'(table_of[current][1:0])), SizeWord, '0,
+                     1'b0, data, error, waits);
+        begin
+          wait (request_pending);
+          @(negedge clk_fabric);
+          repeat (round) @(negedge clk_fabric);
+          ahb_hresetn = 1'b0;
+        end
+      join
+      repeat (3) @(negedge clk_fabric);
+      ahb_call(TransNonseq, 1'b1, 1'b1, catalog_address(1 - reload_copy, 64 * spare_table + round),
+               SizeWord, 32'hCA7A_0000 + 32'(round), 1'b1, 1'b1, 1'b0, CatalogReleaseWaitLimit,
+               1'b0, '0, "catalog write after a fabric reset in a catalog read");
+      read_expect(catalog_address(1 - reload_copy, 64 * spare_table + round),
+                  32'hCA7A_0000 + 32'(round), AhbWaitLimit, "catalog word written after the cut read");
+      read_expect(catalog_address(reload_copy, 64 * int'(table_of[current][1:0])), kept,
+                  AhbWaitLimit, "reloaded copy after the cut read");
+    end
+    for (int round = 0; round < 12; round++)
+      read_expect(catalog_address(1 - reload_copy, 64 * spare_table + round),
+                  32'hCA7A_0000 + 32'(round), AhbWaitLimit, "catalog words written after cut reads");
   endtask
 
   // Every row of the case once, each behind its own DMA idle gap and with a
