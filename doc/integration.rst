@@ -186,8 +186,12 @@ chains' first and last flops stay timed there. The resets are asynchronous
 
 Inputs are driven by a BUFx4_ASAP7_75t_R and outputs drive 5 fF. Timing used
 5% OCV derates, early and late, and 10% on the SRAMs. ``ingress_tready`` and
-``result_tvalid`` leave from flops and are 0 while the core domain is in
-reset.
+``result_tvalid`` leave from flops ANDed with the synchronized core reset,
+whose synchronizer is cleared asynchronously. Both therefore fall as soon as
+``rst_core_n`` is asserted, between clock edges, and stay 0 while the core
+domain is in reset. The block refuses transfers from the first moment of a
+reset, as AXI4-Stream treats its reset, and the stream logic of the DMA
+engine and of the join engine must take ``rst_core_n`` as the stream's reset.
 
 Only the shift and functional modes are constrained. ``scan_en`` and
 ``test_mode`` are held by case analysis in each, so the switch of ``scan_en``
@@ -210,7 +214,8 @@ Resets
 * After power-up, the host waits until STATUS shows the core ready
   (``core_in_reset`` clear), then writes the catalog, SEED and TABLE and
   commits. Catalog and COMMIT accesses are refused with ERROR while the core
-  is in reset and for four fabric cycles after ``rst_core_n`` rises.
+  is in reset and at the first three ``clk_fabric`` edges after
+  ``rst_core_n`` rises (four at 2.5 ns).
 * After a core reset the DMA engine abandons any row it was sending and
   starts a new row with its next beat.
 

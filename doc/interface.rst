@@ -17,7 +17,8 @@ port           dir  width  clock       function
 =============  ===  =====  ==========  ===========================================
 clk_core       in   1      --          core clock, 1.0 ns
 rst_core_n     in   1      async       core domain reset, active low
-clk_fabric     in   1      --          fabric clock, 2.5 ns
+clk_fabric     in   1      --          fabric clock, 2.5 ns, or slower up to
+                                       four ``clk_core`` periods
 ahb_hresetn    in   1      async       fabric domain reset, active low
 scan_en        in   1      both        scan shift enable, also the clock-gate
                                        test enable
@@ -50,12 +51,17 @@ ingress_tkeep    in   64     byte valid
 ingress_tlast    in   1      last beat of a row
 ===============  ===  =====  =================================================
 
-Rows follow the row format of the specification. ``ingress_tready`` comes
-from a flop and may stay high one cycle after the buffer fills, because the
-slice holds one beat. It is low while the core domain is in reset and for
-three cycles after ``rst_core_n`` rises. Before the first commit after a core
-reset the buffer still accepts beats until it is full or holds 16 rows that
-have not started, but dispatch waits.
+Rows follow the row format of the specification. ``ingress_tready`` is a flop
+ANDed with the synchronized core reset, and may stay high one cycle after the
+buffer fills. The port takes up to two beats more than the buffer holds, which
+wait in the slice. The reset synchronizer is cleared asynchronously, so
+``ingress_tready`` falls as soon as ``rst_core_n`` is asserted, between clock
+edges. The block refuses transfers from the first moment of a reset, as
+AXI4-Stream treats its reset, and the DMA engine's stream logic must take
+``rst_core_n`` as the stream's reset. ``ingress_tready`` stays low while the
+core domain is in reset and for three cycles after ``rst_core_n`` rises.
+Before the first commit after a core reset the buffer still accepts beats
+until it is full or holds 16 rows that have not started, but dispatch waits.
 
 Result stream (AXI4-Stream master, clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,9 +81,15 @@ so TKEEP is 0x000000FF, 0x0000FFFF, 0x00FFFFFF or 0xFFFFFFFF, and TUSER bits
 of absent hashes are 0. Results leave in ingress order; how they are packed
 into beats depends on timing and is not specified. An errored row gives hash 0
 with its TUSER bit set. The port follows AXI4-Stream: once TVALID is high it
-stays high, with TDATA, TKEEP and TUSER unchanged, until TREADY. TVALID is low
-while the core domain is in reset. While TVALID is low, TKEEP and TUSER are 0,
-and TDATA holds its value whenever no row is in the engine.
+stays high, with TDATA, TKEEP and TUSER unchanged, until TREADY. TVALID is a
+flop ANDed with the synchronized core reset in the same way as
+``ingress_tready``. It falls as soon as ``rst_core_n`` is asserted and is low
+while the core domain is in reset. The join engine's stream logic must
+take ``rst_core_n`` as the stream's reset. While TVALID is low, TKEEP and TUSER
+are 0, except in the first two core cycles of a core reset, when they can
+still show the last beat. Outside a core reset and the first two core cycles
+after ``rst_core_n`` rises, TDATA holds its value whenever no row is in the
+engine.
 
 AHB-Lite slave (clk_fabric)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,8 +174,11 @@ COMMIT while rows are in flight               rows already started finish with
                                               unstarted row and every later
                                               one use the new settings
 catalog or COMMIT access while the core is    ERROR, nothing changes
-in reset, or in the first four fabric cycles
-after ``rst_core_n`` rises
+in reset, or at the first three
+``clk_fabric`` edges after ``rst_core_n``
+rises (four at 2.5 ns)
+catalog or COMMIT access after that window    ERROR and nothing changes, or
+and before STATUS shows the core ready        served normally
 SEED, TABLE, ID, STATUS while the core is in  served normally
 reset
 access that is waiting in the core domain     ERROR or OKAY. A catalog write
@@ -174,8 +189,10 @@ when the core is reset                        that got OKAY was carried out. A
 transfer in the first cycle after             register accesses are served
 ``ahb_hresetn`` rises                         normally with up to two wait
                                               states; catalog and COMMIT
-                                              accesses wait up to seven fabric
-                                              cycles longer
+                                              accesses wait up to eight fabric
+                                              cycles longer (12 to 13 wait
+                                              states, against 5 to 7 at
+                                              other times)
 fabric reset while a COMMIT waits for the     the commit is lost or carried out
 core                                          with the values of its write;
                                               commit_busy, and active_copy
@@ -183,6 +200,12 @@ core                                          with the values of its write;
                                               which
 fabric reset after the core has taken a       the commit completes; STATUS
 commit                                        shows commit_busy until it has
+                                              finished
+fabric reset while a catalog access waits     a write is carried out with its
+for the core                                  own word and data, or not at
+                                              all; a read changes nothing.
+                                              Accesses after the release are
+                                              served normally
 core reset in the middle of a row             the row is lost; the DMA engine
                                               starts a new row with its first
                                               beat after the reset
@@ -195,8 +218,8 @@ Commit sequence seen at the ports: the COMMIT write completes (OKAY) once the
 core has taken the request, typically within a few fabric cycles. STATUS then
 shows commit_busy until the core has drained older rows, reloaded the table
 and closed the handshake. After a core reset no row is dispatched until a
-commit completes; the host must write the catalog, SEED and TABLE and commit
-before it expects results.
+commit completes. The catalog, SEED and TABLE keep their values through a
+core reset, so a COMMIT alone restarts dispatch.
 
 Partition ports (rhe_partition)
 -------------------------------
@@ -236,3 +259,10 @@ The partition takes descriptor and seed writes only while it is empty and
 ``wake`` has been high for two cycles. Its results leave in the order its rows
 arrived; ``hash_valid`` stays high with its data unchanged until
 ``hash_ready``.
+
+``link_error`` carries the faults that only the bus shows (a TKEEP pattern
+outside the row format, a bus length above 65,535). The partition checks the
+length field, the layout and the descriptors itself.
+
+For a row, ``wake`` may fall once the row's first word is taken. A row that
+arrives while the partition is busy needs no ``wake``.

@@ -32,14 +32,19 @@ then      variable  the variable columns, in schema order, each a 16-bit
                     length followed by that many bytes
 ========  ========  ===========================================================
 
+The length field, the length prefixes and the numeric columns are
+little-endian. Null bit ``i`` is bit ``i mod 8`` of byte ``2 + floor(i / 8)``.
+
 A null fixed column keeps its slot and its bytes are ignored. A null variable
 column normally has length 0; a non-zero length is honoured for the layout and
 the bytes are ignored.
 
-Because every fixed column precedes every variable one, whatever their schema
-order, the catalog holds each table's descriptors in row-layout order. Each
-descriptor carries the column's 6-bit schema index, which selects the null bit
-and is the index that the combine mixes in.
+A row normally places every fixed column before every variable one, whatever
+their schema order, and the catalog holds each table's descriptors in
+row-layout order. A table may also list a variable column before a fixed one,
+because the block takes the descriptors' order as the layout for columns of
+any kind. Each descriptor carries the column's 6-bit schema index, which
+selects the null bit and is the index that the combine mixes in.
 
 On the bus, every beat but the last carries 64 valid bytes (TKEEP all ones) and
 the last carries 1 to 64 bytes as a contiguous run from byte 0. The bus length
@@ -174,7 +179,7 @@ the faults below gives hash 0 with its error bit set.
 * A descriptor error in the table in use.
 
 A faulty row is still consumed up to TLAST, and the rows after it are hashed
-normally.
+normally. Its result may leave before its last beat is taken.
 
 Throughput
 ----------
@@ -182,24 +187,25 @@ Throughput
 A partition takes one column a cycle, or ``C`` bytes of a longer column a
 cycle. A column of ``w`` bytes (data bytes, without a variable column's length
 prefix) takes ``max(1, ceil(w / C))`` cycles. The header costs no cycle of its
-own. A variable column whose length prefix sits in the last byte of a 16-byte
-word costs one more cycle when its data exceeds what the window still holds.
+own. At four lanes, a variable column whose length prefix sits in byte 15 of a
+16-byte word costs one more cycle when its data is longer than 15 bytes.
 
 At four lanes a partition takes 16 bytes a cycle on long fields and the block
 64 bytes, the rate of the ingress bus, so 64 GB/s at 1.0 GHz. The workload
 bench measures this on rows of 4 KB holding two variable fields of about 2 KB;
 the bar is 98% of 16 x ``HASH_LANES`` bytes a cycle (62.7 at four lanes). Short
 rows of four 8-byte columns take four cycles a partition, so the block takes
-one row a cycle, again the ingress bus rate of one beat a cycle.
+one row a cycle, again the ingress bus rate of one beat a cycle, and the bar
+is the same 98%.
 
 Top
 ---
 
 Ingress slice
   TDATA, TKEEP, TLAST and TVALID go straight into flops at the west edge, and
-  TREADY leaves from a flop. A skid register holds one beat, so TREADY can fall
-  a cycle late. The slice checks the TKEEP pattern and counts each row's
-  beats.
+  TREADY leaves from a flop ANDed with the synchronized core reset. A skid
+  register holds one beat, so TREADY can fall a cycle late. The slice checks
+  the TKEEP pattern and counts each row's beats.
 
 Ingress buffer
   Eight 128x64 two-port SRAMs form 128 beats of 512 bits. A beat is written to
@@ -214,13 +220,14 @@ Ingress buffer
   overwrites.
 
 Dispatcher
-  Row k goes to partition k mod 4. Rows start strictly in ingress order, so row
-  k+1 never starts before row k even when its own link is free. Dispatch is cut
-  through: a row's words are sent as soon as its beats are written. Link ``j``
-  reads bank ``(t + j) mod 4`` in cycle ``t``, so four links read four words a
-  cycle with no conflict; a link that needs another bank waits for its slot,
-  at most three cycles. Only the words that hold row bytes are sent, so a last
-  beat of 10 bytes costs one word.
+  Row k goes to partition k mod 4. A row starts when its link takes it. Each
+  link holds one row behind the one that it sends. Rows start strictly in
+  ingress order, so row k+1 never starts before row k even when its own link
+  is free. Dispatch is cut through: a row's words are sent as soon as its
+  beats are written. Link ``j`` reads bank ``(t + j) mod 4`` in cycle ``t``,
+  so four links read four words a cycle with no conflict; a link that needs
+  another bank waits for its slot, at most three cycles. Only the words that
+  hold row bytes are sent, so a last beat of 10 bytes costs one word.
 
 Links
   Each link is 128-bit valid/ready with a last flag, a byte count and an error
@@ -321,8 +328,12 @@ clk_core   1.0 ns   ingress, buffer, dispatch, partitions, merge, catalog,
 clk_fabric 2.5 ns   AHB-Lite slave and the fabric side of the crossings
 ========== ======== ===========================================================
 
-The clocks are asynchronous. In the shift mode both run at 10 ns with
-``scan_en`` and ``test_mode`` at 1.
+The clocks are asynchronous. ``clk_fabric`` runs at 2.5 ns, or slower up to
+four ``clk_core`` periods. With a longer fabric period a core reset of 16 core
+cycles can pass unseen by the fabric side, and a COMMIT that meets it is then
+carried out after the reset. The window in which catalog and COMMIT accesses
+get ERROR after ``rst_core_n`` rises also shrinks. In the shift mode both run
+at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 Crossings are the commit and catalog handshakes (two-flop synchronizers behind
 a wrapper, the held values as qualified crossings), the status bits, and the
@@ -339,18 +350,25 @@ reset.
 Core reset alone
   Empties the ingress slice, the buffer, the partitions and the merge, returns
   the active copy to 0, and holds dispatch with STATUS showing commit needed
-  until the host commits again. The fabric registers are kept. A row cut by
-  the reset is lost; the DMA engine abandons it and starts a new row with its
-  first beat after the reset. While the core is in reset, ``ingress_tready``
-  and ``result_tvalid`` are low, and the AHB-Lite slave answers a catalog or
-  COMMIT access with ERROR. The core side shows itself ready to the fabric
-  eight core cycles after its synchronized reset releases.
+  until the host commits again. The fabric registers are kept. The catalog
+  keeps its contents. A row cut by the reset is lost; the DMA engine abandons
+  it and starts a new row with its first beat after the reset. While the core
+  is in reset, ``ingress_tready`` and ``result_tvalid`` are low, and the
+  AHB-Lite slave answers a catalog or COMMIT access with ERROR. The core side
+  shows itself ready to the fabric eight core cycles after its synchronized
+  reset releases.
 
 Fabric reset alone
   Clears SEED, TABLE and a request that the core has not yet taken. The core
   keeps hashing with the settings it has and finishes a commit that it has
   taken. A request already in the synchronizer may still be taken, and is then
-  carried out with the held values of the COMMIT write. The slave captures
+  carried out with the held values of the COMMIT write. The core copies the
+  word, copy and data of a catalog access when it takes the request. An
+  access that still waits for a reload when its request is withdrawn is
+  dropped within three core cycles. The slave loads the next access no
+  earlier than seven fabric cycles after the release, and its holding
+  registers load from flops of the fabric domain alone, so a reset edge
+  cannot split a value from its request. The slave captures
   each address phase in flops without reset and holds the data phase with wait
   states until its synchronized reset has released, so a transfer in the first
   cycle after ``ahb_hresetn`` rises completes normally.
