@@ -459,17 +459,6 @@ own_skew = LIB_FILES='$(strip $(call orfs_value,$(1),$(3)_LIB_FILES))' CORNER=$(
   LAYER_RC_FILE=$(strip $(call orfs_value,$(1),LAYER_PARASITICS_FILE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(call own_run,check_port_skew,port_skew_$(1)_$(2))
 
-# The partition's static IR drop with each SRAM at its own Liberty power, as
-# the locked power.macro_mw of 0.0 means, which the sign-off command refuses
-# to read (see signoff/pending). The cells and SRAMs take the workload
-# activity of the partition's last sign-off run.
-PARTITION_ACTIVITY ?= $(BUILD_DIR)/signoff/rhe_partition/activity/activity.tcl
-own_ir = LIB_FILES='$(strip $(call orfs_value,rhe_partition,TYPICAL_LIB_FILES))' CORNER=typical \
-  CHECK_ODB=$(call own_odb,rhe_partition) SOURCES_TOML=$(CURDIR)/signoff/rhe_partition.toml \
-  SDC_FILE=$(strip $(call orfs_value,rhe_partition,FUNC_SDC_FILE)) ACTIVITY_FILE=$(PARTITION_ACTIVITY) \
-  LAYER_RC_FILE=$(strip $(call orfs_value,rhe_partition,LAYER_PARASITICS_FILE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  IR_OUT=$(OWN_OUT)/partition_ir $(call own_run,partition_ir,partition_ir)
-
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(OWN_OUT); failed=; \
@@ -481,7 +470,6 @@ own-checks:
 	$(call own_skew,rhe_partition,fast,FAST); \
 	$(call own_skew,rhe_top,slow,SLOW); \
 	$(call own_skew,rhe_top,fast,FAST); \
-	$(own_ir); \
 	for level in $(LEVELS); do \
 	  BUILD_DIR=$(BUILD_DIR) SCAN_OUT=$(OWN_OUT)/scan_shift_$$level \
 	    SCAN_STAGE=$$([ $$level = rhe_top ] && echo $(OWN_TOP_STAGE) || echo $(OWN_PARTITION_STAGE)) \
@@ -618,7 +606,7 @@ strip-own-checks:
 	@ln -sfn $(BUILD_DIR)/rhe_partition $(STRIP_VIEW)/rhe_partition
 	@ln -sfn $(BUILD_DIR)/rhe_top_strip $(STRIP_VIEW)/rhe_top
 	@failed=; \
-	$(MAKE) BUILD_DIR=$(STRIP_VIEW) OWN_OUT=$(STRIP_VIEW)/own_checks PARTITION_ACTIVITY=$(PARTITION_ACTIVITY) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) BUILD_DIR=$(STRIP_VIEW) OWN_OUT=$(STRIP_VIEW)/own_checks own-checks || failed="$$failed own-checks"; \
 	$(MAKE) BUILD_DIR=$(STRIP_VIEW) idle-power || failed="$$failed idle-power"; \
 	$(MAKE) BUILD_DIR=$(STRIP_VIEW) flat-timing || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "STRIP OWN CHECKS FAIL:$$failed"; exit 1; fi; \

@@ -10,12 +10,10 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 # The specification takes 2 mW for each SRAM in the IR analysis. The command
-# adds power.macro_mw to an SRAM's own Liberty power, and under the workload
-# every SRAM of the partition already draws more than 2 mW there (the staging
-# SRAMs about 5.6 mW, the descriptor SRAM about 2.8 mW), so nothing is added.
-[power.macro_mw]
-fakeregfile_64x64 = 0.0
-fakeram7_64x28 = 0.0
+# adds power.macro_mw to an SRAM's own Liberty power and refuses an entry of
+# zero. Under the workload every SRAM of the partition already draws more than
+# 2 mW there (the staging SRAMs about 5.6 mW, the descriptor SRAM about
+# 2.8 mW), so none is listed and nothing is added.
 
 [[timing.clock]]
 name = ["clk_core"]

@@ -86,15 +86,6 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# The command takes a hardened partition's power from the partition's own
-# sign-off run, but cannot measure it there while the locked power.macro_mw
-# gives 0.0 for the partition's SRAMs (see signoff/pending). Each partition is
-# therefore given 42.38 mW: the power that signoff 1.6d measured on the same
-# frozen partition database with 2 mW added to each of its three SRAMs
-# (runs/clean_rebuild.rst). Without the added 6 mW it would be about 36.4 mW,
-# so the figure holds the top's IR on the side of more current.
-macro_mw.rhe_partition = 42.38
-
 # Feed points where the chip's assumed M8 straps cross the revision's M7
 # supply pins, written by scripts/power_sources.tcl from its routed database.
 sources.VDD = [
