@@ -162,9 +162,14 @@ module rhe_catalog (
     end
   end
 
-  // The fabric must not load its holding registers again under an access
+  // The fabric must not load its holding registers again under an access.
+  // The check starts at the first reset, as flops power up at random.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && state != StateIdle) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else if (check_armed && state != StateIdle) begin
       assert ({held_write, held_copy, held_word, held_data} == {access_write, access_copy, access_word, access_data});
     end
   end
