@@ -9,9 +9,9 @@ requirements again. Every finding below held for the plan; the fix is in the
 specification and the design. The fifth column names the testbench run (by
 its ``+test`` name) or the flow run that covers the finding; the last gives its
 result. Bench results are those of the sign-off command's bench group on the
-RTL of each level, run by ``make ci`` at commit ``773bd25`` (16 of 16 runs at
-the top, 15 of 15 in the partition); the four-state run is ``rhe_xcheck_tb``
-in the same target. Flow results name their run record.
+RTL of each level, in the sign-off runs of ``make signoff`` at ``bbfb147``
+(16 of 16 runs at the top, 15 of 15 in the partition); the four-state run is
+``rhe_xcheck_tb`` in ``make ci``. Flow results name their run record.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +186,9 @@ in the same target. Flow results name their run record.
        full-load power, SRAMs included, for both outlines.
      - top IR analysis (sign-off ``ir``)
      - first outline: 1.57% at the top with each partition instance loaded
-       at its own run's 42.38 mW (``runs/top_signoff_first.rst``), 2.49%
-       with the partition's own 0.92%, against 3%; the strip revision's
-       outline is not built
+       at the 36.09 mW of its own run, 2.39% with the partition's own 0.82%,
+       against 3% (``runs/rebuild_fixes.rst``); the strip revision on the
+       current RTL is not finished
    * - DR-18
      - A core reset in the middle of a row. The plan did not say whether the
        block drops the rest of the row or the DMA engine abandons it, and the
@@ -382,7 +382,5 @@ A later finding on the sign-off limits.
        2 mW.
      - partition sign-off ``ir``, with each SRAM's power listed in the run
        record
-     - open: the sign-off command refuses a ``power.macro_mw`` of 0.0, so
-       ``power`` and ``ir`` cannot run (``tool:`` rows); the own check
-       reads 0.811% VDD and 0.832% VSS with each SRAM at its Liberty power
-       (``runs/partition_ir_limits.rst``)
+     - pass: 0.818% on VDD and 0.828% on VSS, with the SRAMs at 5.57,
+       5.55 and 2.82 mW (``runs/rebuild_fixes.rst``)

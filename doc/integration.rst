@@ -304,40 +304,33 @@ copy, taken over ``u_partition2``).
 
 Static drop at TT and 0.7 V under the sign-off workload. Inside the
 partition each SRAM is loaded at its own Liberty power under the workload,
-which is above the requirements' 2 mW an SRAM: 5.51 mW for each staging SRAM
-and 2.82 mW for the descriptor SRAM. In the top each partition is loaded at
-42.38 mW and each of the top's SRAMs at its Liberty power plus 2 mW (7.6 mW
-for an ingress SRAM, 2.2 mW for a catalog SRAM). The SRAM models are
+which is above the requirements' 2 mW an SRAM: 5.57 and 5.55 mW for the
+staging SRAMs and 2.82 mW for the descriptor SRAM. In the top each partition
+is loaded at the 36.09 mW that the partition's own sign-off run measured,
+and each of the top's SRAMs at its Liberty power plus 2 mW (7.57 to 7.66 mW
+for an ingress SRAM, 2.21 mW for a catalog SRAM). The SRAM models are
 typical-only, so every figure here is an estimate.
 
-=========  =====  ===============  ===============  ===========================
-level      share  VDD              VSS              run
-=========  =====  ===============  ===============  ===========================
-top        2%     1.85% (12.9 mV)  1.52% (10.6 mV)  top sign-off in
-                                                    ``make signoff`` at
-                                                    ``ec6a7f3``
-strip      2%     1.86% (13.0 mV)  1.51% (10.5 mV)  strip sign-off in
-                                                    ``make signoff`` at
-                                                    ``ec6a7f3``
-partition  1%     0.811% (5.7 mV)  0.832% (5.8 mV)  own check in
-                                                    ``make signoff`` at
-                                                    ``ec6a7f3``
-=========  =====  ===============  ===============  ===========================
+=========  =====  ================  ================  ========================
+level      share  VDD               VSS               run
+=========  =====  ================  ================  ========================
+top        2%     1.574% (11.0 mV)  1.427% (10.0 mV)  top sign-off in
+                                                      ``make signoff`` at
+                                                      ``bbfb147``
+partition  1%     0.818% (5.7 mV)   0.828% (5.8 mV)   partition sign-off in
+                                                      ``make signoff`` at
+                                                      ``bbfb147``
+=========  =====  ================  ================  ========================
 
 The drops of the two levels add. Against the 3% per rail:
 
 =================  ======  ======  =====
 outline            VDD     VSS     limit
 =================  ======  ======  =====
-first outline      2.66%   2.35%   3%
-strip revision     2.67%   2.34%   3%
+first outline      2.39%   2.25%   3%
 =================  ======  ======  =====
 
-The partition's row comes from the project's own check
-``scripts/partition_ir.tcl``, because the sign-off command refuses the
-partition's locked ``power.macro_mw`` of 0.0. The check uses the same feed
-points, the sign-off run's workload activity and the same grid analysis. With
-2 mW added to each SRAM it reads 1.377% and 1.421%, where the sign-off
-command read 1.3731% and 1.4157% on the same database. The partition's worst
+The strip revision's row follows from its own sign-off run on the mended
+RTL, which had not finished when this was written. The partition's worst
 node is at a staging SRAM on VDD and at the descriptor SRAM on VSS. With the top's M7 at 10.8 um the top
 read 2.49%, which is why its M7 straps run at the M6 pitch.

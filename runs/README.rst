@@ -60,6 +60,9 @@ top, limits L-1          2988f08  sign-off      +12   0       +7.3  0         0 
 partition, make signoff  ec6a7f3  sign-off      +4.8  0       +8.7  0         0      6,245     release_1_1
 top, make signoff        ec6a7f3  sign-off      +12   0       +7.3  0         0      3,974     release_1_1
 strip, make signoff      ec6a7f3  sign-off      +8.7  0       +6.0  0         0      4,123     release_1_1
+partition, mended RTL    bbfb147  sign-off      +1.3  0       +9.3  0         0      6,230     rebuild_fixes
+top, mended RTL          bbfb147  global route  -3.6  --      --    0         --     --        rebuild_fixes
+top, mended RTL          bbfb147  sign-off      +3.3  0       +4.7  0         0      3,994     rebuild_fixes
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
 
 History
@@ -109,3 +112,9 @@ hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for
 release 1.1, its release runs and its figures in ``release_1_1``. The tests
 added for the mutants that release 1.1 left alive are in
 ``mutant_survivors``.
+
+Mended RTL. Three faults found after netlist freeze were mended in the RTL,
+each with its test (``rtl_fixes``), and every level was laid out again from
+synthesis by one ``make signoff``. The partition and the first outline ended
+SIGNOFF PASS, the partition's power and IR-drop checks running for the first
+time (``rebuild_fixes``).

@@ -87,3 +87,9 @@ Line coverage reads 99.1% in the partition and 98.5% in the top, branch
 coverage 97.8% and 97.3%. The runs of ``commit_idle`` and ``tlast_full`` grew
 from 17,878 to 24,910 and from 8,865 to 11,392 core cycles. The sign-off runs
 of release 1.1 itself used the bench as it stood before these tests.
+
+After the RTL fixes of ``rtl_fixes`` the mutants are drawn anew. At
+``bbfb147`` the top's survivors are 0, 16, 19 and 30 (the dispatcher's
+phase reset, the column fold's busy term, the hash unit's busy in partition
+1 and an ingress SRAM's read enable, as T0, T15, T18 and T30 above) and the
+partition's only control survivor is 109 (the hash unit's busy, as P110).

@@ -6,17 +6,18 @@ rhe_partition,bench_idle_end_ns,9919
 rhe_partition,bench_idle_start_ns,7819
 rhe_partition,bench_long_field_bytes_per_cycle,64
 rhe_partition,bench_short_rows_per_cycle,1
-rhe_partition,cell_area_um2,6244.99
+rhe_partition,cell_area_um2,6229.76
 rhe_partition,core_area_um2,12636.3
 rhe_partition,die_area_um2,13155.1
 rhe_partition,excepted_endpoints,0
 rhe_partition,exceptions,4
-rhe_partition,hold_slack_ns,0.008654
+rhe_partition,hold_slack_ns,0.009254
 rhe_partition,period_ns,1
-rhe_partition,setup_slack_ns,0.004841
-rhe_partition,synth_cells,42620
+rhe_partition,power_mw,36.0924
+rhe_partition,setup_slack_ns,0.001272
+rhe_partition,synth_cells,42549
 rhe_partition,timed_endpoints,19268
-rhe_partition,wire_length_um,182260
+rhe_partition,wire_length_um,180985
 rhe_top,bench_busy_end_ns,5252
 rhe_top,bench_busy_start_ns,2180
 rhe_top,bench_cycles,12448
@@ -24,19 +25,19 @@ rhe_top,bench_idle_end_ns,9919
 rhe_top,bench_idle_start_ns,7819
 rhe_top,bench_long_field_bytes_per_cycle,64
 rhe_top,bench_short_rows_per_cycle,1
-rhe_top,cell_area_um2,3973.56
+rhe_top,cell_area_um2,3993.74
 rhe_top,core_area_um2,73328.3
 rhe_top,die_area_um2,74576.8
-rhe_top,excepted_endpoints,808
+rhe_top,excepted_endpoints,504
 rhe_top,exceptions,25
-rhe_top,hold_slack_ns,0.007301
+rhe_top,hold_slack_ns,0.00473
 rhe_top,max_delays_ns,1
 rhe_top,period_ns,1
-rhe_top,power_mw,252.072
-rhe_top,setup_slack_ns,0.012192
-rhe_top,synth_cells,19636
-rhe_top,timed_endpoints,22498
-rhe_top,wire_length_um,346399
+rhe_top,power_mw,226.935
+rhe_top,setup_slack_ns,0.003333
+rhe_top,synth_cells,19818
+rhe_top,timed_endpoints,22666
+rhe_top,wire_length_um,347354
 rhe_top_strip,bench_busy_end_ns,5252
 rhe_top_strip,bench_busy_start_ns,2180
 rhe_top_strip,bench_cycles,12448
