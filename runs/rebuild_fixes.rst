@@ -159,6 +159,43 @@ scan shift               4 chains in the partition, 21 at the top: pass
 
 The own check reads derated early and late arrivals on the ECO round's own
 extraction, where the sign-off command's ``port_skew`` item reads nominal
-arrivals and gives 46.7 ps for ``slot_valid[1]``. The miss stands in ``signoff/pending``. Its fix is a delay in those registers'
-clock leaf by ECO on the routed top, which would also start the strip
-revision again from its floorplan.
+arrivals and gives 46.7 ps for ``slot_valid[1]``. The three registers hang
+on two leaves of the slice control gate's clock (8 and 10 sinks). At SS on
+the same extraction their worst launched setup slack is 63.9, 67.1 and
+554.2 ps and their worst captured hold slack 24.6, 61.6 and 51.8 ps, so a
+clock delay of 10 to 20 ps in front of their clock pins alone has room at
+SS. The fast corner was not read.
+The miss stands in ``signoff/pending``.
+
+Idle power and flat timing
+--------------------------
+
+``make idle-power`` reads 6.3 mW of standard-cell power idle against
+105.4 mW busy, an idle ratio of 6.0% against 15%: pass. ``make flat-timing``
+reads both levels' netlists with their extracted parasitics:
+
+.. code-block:: text
+
+   SETUP slow: WNS -0.9 ps, TNS -0.9 ps, worst slack -0.9 ps
+   HOLD slow: WNS 0.0 ps, TNS 0.0 ps, worst slack 21.2 ps
+   SETUP fast: WNS 0.0 ps, TNS 0.0 ps, worst slack 169.6 ps
+   HOLD fast: WNS 0.0 ps, TNS 0.0 ps, worst slack 3.7 ps
+   FLAT TIMING FAIL
+
+The setup miss is the sign-off run's worst path, ``ingress_tvalid`` through
+an OR3x1, the OAI21x1 and the round's BUFx6f into the enable of
+``u_ingress/u_slice/g_slot[1].u_load_gate``, which the sign-off command
+reads at +3.3 ps on the top with the partition's timing views. The flat
+session counts the input delay from the port registers' mean late clock
+arrival (698.6 ps), 4.2 ps later than the reference that sign-off uses. The
+worst hold at FF is the boundary path from ``u_partition3``'s ``hash_data``
+into the merge. The X check passes.
+
+A trial last ECO on a copy of the routed top (not part of the build) tried
+both misses: sizing along the worst paths, where repair found no move and
+only the other gate's enable buffer took a BUFx12f, and a BUFx2 in front of
+the early slice registers' clock pins on each of their two leaves. After
+its own route it read setup +3.06 ps (from +2.12 ps on the same session's
+reading of the round) and the three registers 29 to 30 ps from the mean.
+About 1 ps of setup was judged too little to carry into the build, and both
+misses stand in ``signoff/pending``.

@@ -11,42 +11,45 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`. It ships in two outlines:
 the first outline (`rhe_top`) and the south-strip revision (`rhe_top_strip`),
 5.94 um lower with the same west, east and north pins.
 
-![First outline after its ECO round (make signoff)](runs/images/rhe_top_route.png)
+![First outline after its ECO round (make signoff at bbfb147)](runs/images/rhe_top_route.png)
 
-![South-strip revision after its last ECO (make signoff)](runs/images/rhe_top_strip_route.png)
-
-The design is **not signed off**. Every check of both outlines passes except
-the levels check, which reads the partition's verdict, and the partition ends
-SIGNOFF OPEN on two `tool:` rows: the locked limits set `power.macro_mw` to
-0.0 for its SRAMs, and `signoff` 1.6d refuses any value that is not above
-zero, so the partition's power and IR-drop checks cannot run. The own check
-`scripts/partition_ir.tcl` stands in for the IR drop (see below).
+The design is **not signed off**. Three RTL faults found after netlist
+freeze were mended at `6ea5da5`, `e1f79a6` and `bbfb147`, and every level is
+being laid out again from synthesis by one `make signoff` at `bbfb147`. In
+that run the partition and the first outline end SIGNOFF PASS, and both top
+netlists of the first outline are proved equivalent to the mended RTL. Two
+of the project's own checks miss on the first outline: flat timing reads
+-0.9 ps of setup on the slice gate's enable that sign-off reads at +3.3 ps,
+and the own port-skew check reads 52.1 ps against 50 ps where sign-off reads
+46.7 ps (`signoff/pending`). The strip revision's layout on the mended RTL
+had not finished when this was written, so the exit criteria (both
+revisions signed off, kept pins identical, both top netlists equivalent to
+the RTL) are not met.
 
 ## Targets and results
 
-Every figure comes from one `make signoff` into an empty build folder,
-started from a clean checkout of `2988f08` and again on the same folder from
-one of `ec6a7f3`, which changes only records (`runs/release_1_1.rst`): the
-sign-off runs of the second start with `--record`, the own checks, idle
-power and flat timing on the same databases. The SRAM models are
-typical-only, so figures that rest on an SRAM arc are estimates.
+Figures come from `make signoff` into an empty build folder at `bbfb147`
+(`runs/rebuild_fixes.rst`): the sign-off runs with `--record` and the own
+checks on the same databases. The SRAM models are typical-only, so figures
+that rest on an SRAM arc are estimates.
 
-| target | specification | partition | first outline | strip revision |
-|---|---|---|---|---|
-| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +4.8 ps, +5,177 ps | +12.2 ps, +545.5 ps | +8.7 ps, +537.1 ps |
-| hold at SS and FF | no negative slack | +35.8 ps, +8.7 ps | +17.6 ps, +7.3 ps | +24.0 ps, +6.0 ps |
-| flat timing, setup SS / hold FF | no negative slack | | +12.2 ps / +3.4 ps | +6.6 ps / +6.0 ps |
-| static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.811% / 0.832% (own check, SRAMs at Liberty power); sign-off cannot run | 1.85% / 1.52% | 1.86% / 1.51% |
-| port-register skew | 50 ps (5% of the period) | 16.5 ps | 41.2 ps | 40.7 ps (own check 49.9 ps) |
-| SLVT share | at most 25% of cells | 0 | 0 (of 209,023 with the partitions) | 0 (of 210,493) |
-| idle standard-cell power | at most 15% of full load | | 5.8% | 5.9% |
-| channels between partitions | at most 10 um | | 9.984 / 9.960 um | 9.984 / 9.960 um |
-| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 | 387.9 x 186.3 um, 72,272 um2 |
-| placed cells | about 109,000 in all | 45,754 | 26,007 | 27,477 |
-| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 | 64.0, 1.000 |
-| equivalence with the RTL | both top netlists | pass | pass | pass |
-| kept pins | identical between outlines | | | 873 identical, 134 south pins 5.940 um higher |
+| target | specification | partition | first outline |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at every level | PASS (28 passed) | PASS (29 passed) |
+| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +1.3 ps, +5,239 ps | +3.3 ps, +690.7 ps |
+| hold at SS and FF | no negative slack | +30.4 ps, +9.3 ps | +21.2 ps, +4.7 ps |
+| flat timing, setup SS / hold FF | no negative slack | | -0.9 ps (open) / +3.7 ps |
+| static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.818% / 0.828% | 1.574% / 1.427% (sums 2.39% / 2.25%) |
+| SRAM power in the IR analysis | 2 mW an SRAM | 2.82 to 5.57 mW | 2.21 to 7.66 mW |
+| port-register skew | 50 ps (5% of the period) | 17.8 ps (own check 20.3 ps) | 46.7 ps (own check 52.1 ps, open) |
+| SLVT share | at most 25% of cells | 0 | 0 (of 208,142 with the partitions) |
+| idle standard-cell power | at most 15% of full load | | 6.0% |
+| channels between partitions | at most 10 um | | 9.984 / 9.960 um |
+| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 |
+| placed cells | about 109,000 in all | 45,530 | 26,022 |
+| DRC and LVS | no error beyond a stock block's | pass | pass |
+| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 |
+| equivalence with the RTL | both top netlists | pass | pass |
 
 ## Build and test
 
@@ -67,51 +70,46 @@ depend on it.
 
 ## Netlist freeze
 
-The synthesized netlists of both levels and the partition's database are
-frozen at `a474fc3`. The top's layout was rebuilt on that netlist at
-`47a234e` and its ECO round changed at `244b364`, and the strip revision
-starts from that layout. The RTL last changed at `b777252`.
+The netlists were first frozen at `a474fc3`. The RTL then changed after
+freeze to mend three faults (`runs/rtl_fixes.rst`): a faulty row with a
+stripped key string that hung its partition (`6ea5da5`), a catalog access
+whose holding registers a fabric reset could change under the core
+(`e1f79a6`, `bbfb147`), and the synchronized fabric reset in the holding
+registers' load enables (`e1f79a6`). The frozen databases were not kept on
+this machine, so every level is laid out again from synthesis rather than
+by an ECO on them. The ECO scripts in `eco/` are those of the earlier build
+and run unchanged in the new one. The strip revision starts from the new
+first outline's routed database.
 
 ## Releases
 
-- **1.0** (tag `v1.0`, `4986eaa`): not signed off, with its misses listed in
-  that commit's README. `signoff run --release` ended SIGNOFF FAIL on every
-  configuration: the partition on its ir item, the first outline on levels,
-  the strip revision on slack, electrical and levels.
-- **1.1** (tag `v1.1`): not signed off. It was cut from the databases of
-  that `make signoff`. The tagged commit changes only records against
-  `ec6a7f3`. `signoff run --release` ended SIGNOFF
-  FAIL on every configuration: the partition on power and ir (the `tool:`
-  rows below), the first outline and the strip revision on levels, which
-  reads the partition's verdict. Every other check passed
-  (`runs/release_1_1.rst`).
+- **1.0** (tag `v1.0`, `4986eaa`) and **1.1** (tag `v1.1`, `8db882d`): not
+  signed off, with their misses listed in those commits' READMEs. Both are
+  built from the RTL before the three fixes.
 
-## Closed and open
+## Open
 
-Closed since 1.0: the strip revision's setup, hold, slew and port skew
-(`c62ffa9`, rebuilt in `make signoff`); the hand-off SDCs come one per mode
-and corner and read back the sign-off run's worst setup and hold within
-0.5 ps at every level (`make handoff`, `runs/handoff_sdc.rst`); one
-`make signoff` from a clean checkout ran every level to sign-off
-(`runs/release_1_1.rst`).
-
-Open:
-
-- The partition's `power` and `ir` items are `tool:` rows in
-  `signoff/pending`. The own IR check reads 0.811% on VDD and 0.832% on VSS
-  with each SRAM at its own Liberty power under the workload (2.8 to 5.5 mW).
-  The same check with 2 mW added to each SRAM reads 1.377% and 1.421%, where
-  the command read 1.3731% and 1.4157%. Because the partition's own run
-  cannot measure its power, the tops take the 42.38 mW that the command last
-  measured for it, with 2 mW added to each SRAM (`signoff/rhe_top.toml`).
+- The strip revision on the mended RTL: its flow and sign-off were running
+  when this was written (`runs/rebuild_fixes.rst`). Until it passes, the
+  design is not signed off.
+- The first outline's own flat-timing and port-skew checks, listed with
+  their figures in `signoff/pending`. A trial last ECO (sizing on the worst
+  paths, a clock delay for three early slice registers) closed the skew but
+  gained only about 1 ps of setup (`runs/rebuild_fixes.rst`).
+- The partition's setup margin is +1.3 ps and the first outline's +3.3 ps,
+  with 46.7 ps of port-register skew against 50 ps in sign-off.
 - The chip grid is assumed (M8 straps at 20 um), since the requirements give
   no bump plan.
 - Five mutants outlive the bench: four of the top's 30 and one of the
   partition's 20 control mutants. Each changes only power or latency, which
-  the ports do not show. Two new cases catch the other four survivors of
-  release 1.1 (`runs/mutant_survivors.rst`).
-- The design is larger than the plan's estimate (45,754 cells a partition
-  against 24,000), so the die grew to 388 x 192 um. `HASH_LANES` is 4
-  (`runs/trial_synthesis.rst`).
+  the ports do not show (`runs/mutant_survivors.rst`, `runs/rtl_fixes.rst`).
+- The two-lane form of the stripped-string fault is not simulated; the
+  committed cases are for four lanes.
+- The fault in the holding registers' load enables cannot be shown by a
+  zero-delay simulation; a Yosys check of the RTL's structure covers it
+  (`scripts/check_held_loads.ys`).
+- The design is larger than the plan's estimate (about 45,500 cells a
+  partition against 24,000), so the die grew to 388 x 192 um. `HASH_LANES`
+  is 4 (`runs/trial_synthesis.rst`).
 
 The history of the runs is in `runs/README.rst`.
