@@ -199,3 +199,17 @@ its own route it read setup +3.06 ps (from +2.12 ps on the same session's
 reading of the round) and the three registers 29 to 30 ps from the mean.
 About 1 ps of setup was judged too little to carry into the build, and both
 misses stand in ``signoff/pending``.
+
+Strip revision
+--------------
+
+The strip revision's flow started at 04:46 UTC from the new first outline's
+routed database, beside the top's sign-off. Placement and the tree took six
+minutes and global route eight. The detailed route ran from 05:00 to 05:41
+and ended with one violation left after its last iteration. The ECO round,
+which routes every net again, started at 05:44. Its own extraction read
+setup -24.2 ps and hold -20.0 ps on the routed database (the second slice
+gate's enable at -24.2 ps, as in the first outline's round). Its route had 19
+violations left at the fifteenth iteration at 06:34, when this record was
+written. The last ECO, the revision's sign-off, the pin comparison and its
+own checks follow in the same ``make signoff`` and have no result here.
