@@ -175,24 +175,49 @@ rhe_partition-eco: rhe_partition-final
 
 # TOP ECO
 # The same kind of round on the routed top: eco/rhe_top_eco.tcl on its
-# 6_final.odb, then its GDS streamed again. It has been tried only on the
-# top's placed databases, with estimated wires and without its routing
-# steps; it has not run on a routed top, and sign-off reads the final stage.
-TOP_ECO_DIR    := $(BUILD_DIR)/rhe_top/eco
+# 6_final.odb, written to its own folder. The strip revision starts from
+# this database.
+TOP_ROUND_DIR  := $(BUILD_DIR)/rhe_top/round
 TOP_ECO_SCRIPT := $(CURDIR)/eco/rhe_top_eco.tcl
 
-.PHONY: rhe_top-eco
-rhe_top-eco: rhe_top-final
-	@mkdir -p $(TOP_ECO_DIR)/logs $(call keys,rhe_top)
+.PHONY: rhe_top-round
+rhe_top-round: rhe_top-final
+	@mkdir -p $(TOP_ROUND_DIR)/logs $(call keys,rhe_top)
 	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk \
 	    --sections FINISH --previous $(call keys,rhe_top)/final \
 	    --extra '$(DONT_USE_CELLS)' --files $(TOP_ECO_SCRIPT)) || exit 1; \
+	if [ "$$key" = "$$(cat $(call keys,rhe_top)/round 2>/dev/null)" ]; then \
+	  echo "rhe_top round: up to date ($$key)"; \
+	else \
+	  rm -f $(call keys,rhe_top)/round; \
+	  ECO_DIR=$(TOP_ROUND_DIR) $(call orfs,rhe_top,eco) LOG_DIR=$(TOP_ROUND_DIR)/logs \
+	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  echo $$key > $(call keys,rhe_top)/round; \
+	fi
+
+# The first outline's last ECO works on the round's routed, extracted
+# database as the strip revision's does, with its own script and the same
+# routing and hold procedures, then streams the GDS. Its database is the
+# first outline's final one.
+TOP_ECO_DIR     := $(BUILD_DIR)/rhe_top/eco
+TOP_LAST_SCRIPT := $(CURDIR)/eco/rhe_top_last.tcl
+TOP_LAST_SCRIPTS := $(TOP_LAST_SCRIPT) $(CURDIR)/eco/rhe_top_port_fixes.tcl \
+  $(CURDIR)/eco/rhe_top_strip_route.tcl $(CURDIR)/eco/rhe_top_strip_hold.tcl
+
+.PHONY: rhe_top-eco
+rhe_top-eco: rhe_top-round
+	@mkdir -p $(TOP_ECO_DIR)/logs
+	@key=$$($(PYTHON) scripts/stage_key.py --config flow/rhe_top/config.mk --sections 'LAST ECO' \
+	    --previous $(call keys,rhe_top)/round --extra '$(DONT_USE_CELLS)' \
+	    --files $(TOP_LAST_SCRIPTS)) || exit 1; \
 	if [ "$$key" = "$$(cat $(call keys,rhe_top)/eco 2>/dev/null)" ]; then \
 	  echo "rhe_top eco: up to date ($$key)"; \
 	else \
 	  rm -f $(call keys,rhe_top)/eco; \
-	  ECO_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top,eco) LOG_DIR=$(TOP_ECO_DIR)/logs \
-	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run && \
+	  FIX_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ROUND_DIR) \
+	    LOG_DIR=$(TOP_ECO_DIR)/logs RUN_SCRIPT=$(TOP_LAST_SCRIPT) RUN_LOG_NAME_STEM=6_last run && \
+	  FIX_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ECO_DIR) \
+	    LOG_DIR=$(TOP_ECO_DIR)/logs RUN_SCRIPT=$(CURDIR)/eco/rhe_top_strip_hold.tcl RUN_LOG_NAME_STEM=6_last_hold run && \
 	  $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ECO_DIR) OBJECTS_DIR=$(TOP_ECO_DIR)/objects \
 	    LOG_DIR=$(TOP_ECO_DIR)/logs do-gds && \
 	  echo $$key > $(call keys,rhe_top)/eco; \
@@ -503,14 +528,15 @@ STRIP_CONFIGS    := --config flow/rhe_top/config.mk --config flow/rhe_top_strip/
 STRIP_SCRIPT     := $(CURDIR)/eco/rhe_top_strip.tcl
 STRIP_FIX_SCRIPT  := $(CURDIR)/eco/rhe_top_strip_fix.tcl
 STRIP_HOLD_SCRIPT := $(CURDIR)/eco/rhe_top_strip_hold.tcl
-STRIP_FIX_SCRIPTS := $(STRIP_FIX_SCRIPT) $(STRIP_HOLD_SCRIPT) $(CURDIR)/eco/rhe_top_strip_route.tcl
-STRIP_START      ?= $(TOP_ECO_DIR)/6_final.odb
+STRIP_FIX_SCRIPTS := $(STRIP_FIX_SCRIPT) $(STRIP_HOLD_SCRIPT) $(CURDIR)/eco/rhe_top_strip_route.tcl \
+  $(CURDIR)/eco/rhe_top_port_fixes.tcl
+STRIP_START      ?= $(TOP_ROUND_DIR)/6_final.odb
 STRIP_ROUND_DIR  := $(BUILD_DIR)/rhe_top_strip/round
 STRIP_ECO_DIR    := $(BUILD_DIR)/rhe_top_strip/eco
 STRIP_STAGES     := place cts route final
 
 .PHONY: rhe_top_strip-floorplan
-rhe_top_strip-floorplan: rhe_top-eco
+rhe_top_strip-floorplan: rhe_top-round
 	@mkdir -p $(call keys,rhe_top_strip)
 	@key=$$($(PYTHON) scripts/stage_key.py $(STRIP_CONFIGS) --sections FLOORPLAN \
 	    --extra '$(DONT_USE_CELLS)' --files $(STRIP_SCRIPT) $(STRIP_START)) || exit 1; \
@@ -583,15 +609,16 @@ strip-power-sources:
 	TOP_ODB=$(STRIP_ECO_DIR)/6_final.odb TOP_CONFIG=signoff/rhe_top_strip.toml \
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
-# Pins of the kept edges against the frozen top's, and the south pins' move.
-# STRIP_ODB is the revision's database, its ECO round's unless told.
+# Pins of the kept edges against the first outline's final database, and
+# the south pins' move. STRIP_ODB is the revision's final database unless
+# told.
 STRIP_ODB      ?= $(STRIP_ECO_DIR)/6_final.odb
 STRIP_PINS_LOG ?= $(BUILD_DIR)/rhe_top_strip/check_strip_pins.log
 
 .PHONY: strip-pins
 strip-pins:
 	@mkdir -p $(dir $(STRIP_PINS_LOG))
-	FROZEN_ODB=$(STRIP_START) REVISION_ODB=$(STRIP_ODB) \
+	FROZEN_ODB=$(TOP_ECO_DIR)/6_final.odb REVISION_ODB=$(STRIP_ODB) \
 	  openroad -exit -no_init -no_splash scripts/check_strip_pins.tcl 2>&1 | tee $(STRIP_PINS_LOG)
 	@grep -qx 'STRIP PINS CHECK PASS' $(STRIP_PINS_LOG)
 

@@ -476,13 +476,26 @@ ingress 550 ps outside, results 400 ps, AHB-Lite 1.1 ns of 2.5 ns, test ports
 4.0 ns of 10 ns in shift. The partition's link and hash ports get 0.60 ns
 outside, so its first and last flops sit near its pins.
 
+A clock gate's enable is checked at the gate's own clock pin, which the tree
+reaches ahead of the registers behind it, by about 240 ps at SS for the
+slice load gates. An input that reaches a gate's enable therefore has that
+much less than its port budget. Both slice load gates take their enable
+from ``ingress_tvalid``, and synthesis put the port first in their cones, so
+after the top's ECO round it passed three gates and a repeater on the way
+to each gate. The first outline's last ECO (``eco/rhe_top_last.tcl``)
+rebuilds such an enable from the cone's own function as an AO21 of the
+port, a product of the cone's other inputs and the enable with the port
+low, so that the port passes one gate. It also gives a BUFx2 to the clock of
+any port register more than 42 ps ahead of the mean arrival, where its hold
+allows.
+
 Strip revision
 --------------
 
 Once its owner approves, the host-link controller south of the block takes a
 strip of 3% of the die's height along the whole south edge, and until then
-both outlines ship. The revision starts from the frozen top's ECO'd routed
-database, not from synthesis. The synthesized netlists and the partition
+both outlines ship. The revision starts from the frozen top's routed
+database after its ECO round, not from synthesis. The synthesized netlists and the partition
 databases stay as they are, and the top absorbs the strip.
 
 Outline
@@ -664,8 +677,8 @@ scan stitch, because the frozen netlist has its chains.
 =========  =============================  ===============================  =======
 stage      input                          runs                             threads
 =========  =============================  ===============================  =======
-floorplan  the frozen top's ECO'd routed  the strip script: outline,       4
-           database                       rows, tracks, pins, buffers,
+floorplan  the frozen top's routed        the strip script: outline,       4
+           database after its ECO round   rows, tracks, pins, buffers,
                                           taps, grid on the first
                                           outline's lattice
 place      the revision's floorplan       global and detailed placement    4
@@ -716,9 +729,16 @@ round's wires and treats each item where it lies:
   where the router takes it, and a gate's long net a BUFx6f at its output,
 * a clock pin over ``FIX_CLOCK_SLEW_PS`` at SS, or a port register more than
   ``FIX_PORT_SKEW_PS`` after the mean, has its tree buffers sized up, with
-  the buffers that share their input, and
+  the buffers that share their input,
+* a clock gate's enable that an input port reaches under ``LAST_SETUP_PS``
+  and a port register more than ``LAST_EARLY_PS`` ahead of the mean are
+  treated as in the first outline's last ECO (``eco/rhe_top_port_fixes.tcl``),
 * hold ends under ``FIX_HOLD_PS`` get delay cells, before its route and
   again on its own extraction (``eco/rhe_top_strip_hold.tcl``).
+
+Port registers are those that sign-off counts: the ends of timed paths from
+an input port and the starts of timed paths to an output port, on
+``clk_core``, against the mean of their late arrivals at SS.
 
 Only new, resized or moved cells move, and only their nets are routed again.
 

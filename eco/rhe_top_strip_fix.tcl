@@ -16,21 +16,16 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 source [file join [file dirname [info script]] rhe_top_strip_route.tcl]
+source [file join [file dirname [info script]] rhe_top_port_fixes.tcl]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set setup_target $::env(FIX_SETUP_PS)
 
+# Offset of a register's late clock arrival from the port registers' mean
+# as taken at the start of the ECO.
 proc port_offset {pin_name} {
-  lassign [::clock_arrival::measure clk_core] clock_name latencies means
-  set worst 0.0
-  dict for {pin corners} $latencies {
-    if {[sta::get_full_name $pin] ne $pin_name} continue
-    dict for {corner time} $corners {
-      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
-      if {abs($offset) > abs($worst)} { set worst $offset }
-    }
-  }
-  return $worst
+  set inst [file dirname $pin_name]
+  return [expr {[port_fix::late_arrival $inst] - $::port_mean}]
 }
 
 proc driver_of {net} {
@@ -65,78 +60,27 @@ global_route -start_incremental
 set made 0
 
 # PORT REGISTERS
-# Registers that a port reaches, or that reach a port, with no register
-# between: sign-off holds their clock arrivals within 50 ps of their mean,
-# so their clocks are not moved for setup.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach clock_source [get_property $clock sources] { lappend clock_ports [get_full_name $clock_source] }
-}
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] in [concat $clock_ports scan_en test_mode] || [$bterm getNet] eq "NULL"} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward [$bterm getNet]
-  } else {
-    lappend backward [$bterm getNet]
-  }
-}
+# Registers that an input port's timed path reaches, or that start a timed
+# path to an output port, on clk_core, as sign-off counts them: their late
+# clock arrivals at SS must lie within 50 ps of their mean. A port register
+# more than FIX_PORT_SKEW_PS after the mean is pulled earlier below, and
+# their clocks are not moved for setup. The seventh run had taken the
+# registers that any port reaches through logic, against the mean of every
+# register: it pulled eight free list registers that no timed port path
+# reaches 134 ps earlier, and their setup missed by 18 ps.
+set port_arrivals [port_fix::arrivals]
+set port_mean [port_fix::mean $port_arrivals]
 set port_registers [dict create]
-set seen [dict create]
-while {[llength $forward] > 0} {
-  set forward [lassign $forward net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[is_sequential $inst]} {
-      if {[is_register $inst]} { dict set port_registers [$inst getName] 1 }
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend forward [$output getNet] }
-    }
-  }
-}
-set seen [dict create]
-while {[llength $backward] > 0} {
-  set backward [lassign $backward net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  set driver [driver_of $net]
-  if {$driver eq ""} continue
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isBlock]} continue
-  if {[is_sequential $inst]} {
-    if {[is_register $inst]} { dict set port_registers [$inst getName] 1 }
-    continue
-  }
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend backward [$input getNet] }
-  }
-}
-# Sign-off takes each register's latency midway between its early and
-# late arrival, against the mean of every register of the clock, as the
-# SDC's reference does.
-lassign [::clock_arrival::measure clk_core] clock_name latencies means
 set late_registers {}
-dict for {pin corners} $latencies {
-  set name [sta::get_full_name [$pin instance]]
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![dict exists $port_registers [$inst getName]]} continue
-  dict for {corner time} $corners {
-    set off [expr {($time - [dict get $means $corner]) * 1e12}]
-    if {$off > $::env(FIX_PORT_SKEW_PS)} {
-      lappend late_registers $pin
-      puts [format "port skew: %s %.1f ps after the mean at %s" $name $off $corner]
-      break
-    }
+dict for {name late} $port_arrivals {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells $name]] getName] 1
+  set offset [expr {$late - $port_mean}]
+  if {$offset > $::env(FIX_PORT_SKEW_PS)} {
+    lappend late_registers [get_pins $name/CLK]
+    puts [format "port skew: %s %.1f ps after the mean" $name $offset]
   }
 }
-puts [format "port registers: %d of %d registers" [dict size $port_registers] [dict size $latencies]]
+puts [format "port registers: %d on clk_core, mean late arrival %.1f ps" [dict size $port_arrivals] $port_mean]
 
 # SLEW
 # A data net with a pin over FIX_SLEW_PS at either corner gets repeaters
@@ -460,6 +404,10 @@ foreach start [lsort -unique $launchers] {
 }
 report_state "after the launch clocks"
 
+# CLOCK GATE ENABLES
+set gate_ends [port_fix::rebuild_enables $::env(LAST_SETUP_PS)]
+report_state "after the enables, new wires without parasitics"
+
 # SETUP
 # Paths under FIX_SETUP_PS at SS. A register at the end gets its clock
 # later by a chain of BUFx2 in front of its clock pin, one stage at a time,
@@ -519,6 +467,14 @@ foreach name $failing {
 }
 puts "setup: $skewed skew stages"
 report_state "after the setup fixes"
+
+# EARLY PORT REGISTERS
+set arrivals [port_fix::arrivals]
+set mean [port_fix::mean $arrivals]
+puts [format "port registers: %d on clk_core, mean late arrival %.1f ps" [dict size $arrivals] $mean]
+set leaves [port_fix::delay_early $arrivals $mean $::env(LAST_EARLY_PS) $::env(LAST_HOLD_KEEP_PS) \
+  $::env(LAST_LAUNCH_KEEP_PS)]
+report_state "after the clock delays"
 
 add_hold_cells
 report_state "after the hold cells"

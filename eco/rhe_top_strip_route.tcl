@@ -90,7 +90,26 @@ proc place_and_route {before rejoined} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::fix/6_fix_drc.rpt -output_maze $::fix/maze.log -verbose 1
+
+  # The router can stop on a pin that it finds with no access point
+  # (DRT-1231), on a net that the ECO left alone: in the strip's seventh
+  # run, a scan enable pin beside new cells. That net's wires are destroyed
+  # and the route is run again, up to three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::fix/6_fix_drc.rpt -output_maze $::fix/maze.log -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || [llength $pins] == 0} { error $message }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "route: $pin has no access point, [$net getName] routed again"
+    }
+    global_route -end_incremental
+  }
   if {![design_is_routed]} { error "the fix left unrouted nets" }
   foreach {net rule} $rules { $net setNonDefaultRule $rule }
 }

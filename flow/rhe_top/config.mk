@@ -146,3 +146,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach m,$(MACROS),$(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 PARTITION_GDS ?= $(PROJECT_DIR)/build/rhe_partition/eco/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
+
+# LAST ECO
+# The last ECO rebuilds a clock gate's enable that an input port reaches
+# under LAST_SETUP_PS at SS, and delays the clock of port registers more
+# than LAST_EARLY_PS before the mean (sign-off allows 50 ps) where their
+# captured hold keeps LAST_HOLD_KEEP_PS and the paths that they launch keep
+# LAST_LAUNCH_KEEP_PS. Hold ends under FIX_HOLD_PS get delay cells.
+export LAST_SETUP_PS       = 15
+export LAST_EARLY_PS       = 42
+export LAST_HOLD_KEEP_PS   = 15
+export LAST_LAUNCH_KEEP_PS = 40
+export FIX_HOLD_PS         = 6
