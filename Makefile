@@ -195,6 +195,17 @@ rhe_top-round: rhe_top-final
 	  echo $$key > $(call keys,rhe_top)/round; \
 	fi
 
+# $(1) level, $(2) folder read, $(3) folder written, $(4) script, $(5) log
+# A last ECO's pass whose route stops on pins with no access point runs once
+# more, in a new session that routes their nets again
+# (eco/rhe_top_strip_route.tcl).
+eco_pass = { rm -f $(3)/no_access_pins.txt; \
+  FIX_DIR=$(3) NO_ACCESS_FILE=$(3)/no_access_pins.txt $(call orfs,$(1),eco) RESULTS_DIR=$(2) \
+    LOG_DIR=$(3)/logs RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(5) run || \
+  { test -s $(3)/no_access_pins.txt && \
+    FIX_DIR=$(3) NO_ACCESS_FILE=$(3)/no_access_pins.txt $(call orfs,$(1),eco) RESULTS_DIR=$(2) \
+      LOG_DIR=$(3)/logs RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(5)_again run; }; }
+
 # The first outline's last ECO works on the round's routed, extracted
 # database as the strip revision's does, with its own script and the same
 # routing and hold procedures, then streams the GDS. Its database is the
@@ -214,10 +225,8 @@ rhe_top-eco: rhe_top-round
 	  echo "rhe_top eco: up to date ($$key)"; \
 	else \
 	  rm -f $(call keys,rhe_top)/eco; \
-	  FIX_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ROUND_DIR) \
-	    LOG_DIR=$(TOP_ECO_DIR)/logs RUN_SCRIPT=$(TOP_LAST_SCRIPT) RUN_LOG_NAME_STEM=6_last run && \
-	  FIX_DIR=$(TOP_ECO_DIR) $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ECO_DIR) \
-	    LOG_DIR=$(TOP_ECO_DIR)/logs RUN_SCRIPT=$(CURDIR)/eco/rhe_top_strip_hold.tcl RUN_LOG_NAME_STEM=6_last_hold run && \
+	  $(call eco_pass,rhe_top,$(TOP_ROUND_DIR),$(TOP_ECO_DIR),$(TOP_LAST_SCRIPT),6_last) && \
+	  $(call eco_pass,rhe_top,$(TOP_ECO_DIR),$(TOP_ECO_DIR),$(CURDIR)/eco/rhe_top_strip_hold.tcl,6_last_hold) && \
 	  $(call orfs,rhe_top,eco) RESULTS_DIR=$(TOP_ECO_DIR) OBJECTS_DIR=$(TOP_ECO_DIR)/objects \
 	    LOG_DIR=$(TOP_ECO_DIR)/logs do-gds && \
 	  echo $$key > $(call keys,rhe_top)/eco; \
@@ -328,17 +337,17 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 	@ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS))
 
 # SIGN-OFF
-# Every level from its sources to GDS, both ECO rounds included, then the
+# Every level from its sources to GDS, ECO rounds and last ECOs included, then the
 # sign-off command on each level and the project's own checks on the final
 # databases. Independent parts run side by side, each at its own pinned
 # thread count: the partition's sign-off beside the top's flow, then the
-# top's sign-off and own checks beside the strip revision's flow, and last the
-# strip revision's sign-off, which reads the partition's verdict. Every part
+# top's sign-off and own checks beside the strip revision's flow and its
+# sign-off, which reads the partition's verdict. Every part
 # runs; the target fails if any of them failed. Each part's start, end and
 # exit status are appended to SIGNOFF_TIMES, so that a stopped run, started
 # again on the same build folder, shows what each start ran; the stage keys
 # rebuild nothing that was built.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 SIGNOFF_TIMES ?= $(BUILD_DIR)/signoff_times.log
 
 # $(1) part name, $(2) command
@@ -363,10 +372,10 @@ signoff:
 	  $(call signoff_part,idle-power,$(MAKE) idle-power); \
 	  $(call signoff_part,flat-timing,$(MAKE) flat-timing); \
 	  $(call signoff_part,xcheck,scripts/xcheck.sh); } & \
-	$(call signoff_part,strip-flow,$(MAKE) rhe_top_strip-eco) & \
+	{ $(call signoff_part,strip-flow,$(MAKE) rhe_top_strip-eco); \
+	  if ! grep -qx strip-flow $(SIGNOFF_TIMES).failed 2>/dev/null; then \
+	    $(call signoff_part,strip-signoff,$(MAKE) rhe_top_strip-signoff); fi; } & \
 	wait; \
-	if ! grep -qx strip-flow $(SIGNOFF_TIMES).failed 2>/dev/null; then \
-	  $(call signoff_part,strip-signoff,$(MAKE) rhe_top_strip-signoff); fi; \
 	if [ -e $(SIGNOFF_TIMES).failed ]; then \
 	  echo "SIGNOFF TARGET FAIL: $$(tr '\n' ' ' < $(SIGNOFF_TIMES).failed)"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
@@ -594,10 +603,8 @@ rhe_top_strip-eco: rhe_top_strip-round
 	  echo "rhe_top_strip eco: up to date ($$key)"; \
 	else \
 	  rm -f $(call keys,rhe_top_strip)/eco; \
-	  FIX_DIR=$(STRIP_ECO_DIR) $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ROUND_DIR) \
-	    LOG_DIR=$(STRIP_ECO_DIR)/logs RUN_SCRIPT=$(STRIP_FIX_SCRIPT) RUN_LOG_NAME_STEM=6_fix run && \
-	  FIX_DIR=$(STRIP_ECO_DIR) $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ECO_DIR) \
-	    LOG_DIR=$(STRIP_ECO_DIR)/logs RUN_SCRIPT=$(STRIP_HOLD_SCRIPT) RUN_LOG_NAME_STEM=6_fix_hold run && \
+	  $(call eco_pass,rhe_top_strip,$(STRIP_ROUND_DIR),$(STRIP_ECO_DIR),$(STRIP_FIX_SCRIPT),6_fix) && \
+	  $(call eco_pass,rhe_top_strip,$(STRIP_ECO_DIR),$(STRIP_ECO_DIR),$(STRIP_HOLD_SCRIPT),6_fix_hold) && \
 	  $(call orfs,rhe_top_strip,eco) RESULTS_DIR=$(STRIP_ECO_DIR) OBJECTS_DIR=$(STRIP_ECO_DIR)/objects \
 	    LOG_DIR=$(STRIP_ECO_DIR)/logs do-gds && \
 	  echo $$key > $(call keys,rhe_top_strip)/eco; \
@@ -639,11 +646,15 @@ strip-own-checks:
 	if [ -n "$$failed" ]; then echo "STRIP OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "STRIP OWN CHECKS PASS"
 
+# The pin comparison and the own checks run beside the sign-off command.
 .PHONY: rhe_top_strip-signoff
 rhe_top_strip-signoff: rhe_top_strip-eco
-	@failed=; \
-	signoff run signoff/rhe_top_strip.toml -j $(SIGNOFF_CORES) --record || failed="$$failed rhe_top_strip"; \
-	$(MAKE) strip-pins || failed="$$failed strip-pins"; \
-	$(MAKE) strip-own-checks || failed="$$failed strip-own-checks"; \
-	if [ -n "$$failed" ]; then echo "STRIP REVISION FAIL:$$failed"; exit 1; fi; \
+	@rm -f $(BUILD_DIR)/rhe_top_strip/signoff.failed; \
+	{ signoff run signoff/rhe_top_strip.toml -j $(SIGNOFF_CORES) --record || \
+	    echo rhe_top_strip >> $(BUILD_DIR)/rhe_top_strip/signoff.failed; } & \
+	{ $(MAKE) strip-pins || echo strip-pins >> $(BUILD_DIR)/rhe_top_strip/signoff.failed; \
+	  $(MAKE) strip-own-checks || echo strip-own-checks >> $(BUILD_DIR)/rhe_top_strip/signoff.failed; } & \
+	wait; \
+	if [ -e $(BUILD_DIR)/rhe_top_strip/signoff.failed ]; then \
+	  echo "STRIP REVISION FAIL: $$(tr '\n' ' ' < $(BUILD_DIR)/rhe_top_strip/signoff.failed)"; exit 1; fi; \
 	echo "STRIP REVISION PASS"

@@ -64,9 +64,9 @@ set made 0
 # path to an output port, on clk_core, as sign-off counts them: their late
 # clock arrivals at SS must lie within 50 ps of their mean. A port register
 # more than FIX_PORT_SKEW_PS after the mean is pulled earlier below, and
-# their clocks are not moved for setup. The seventh run had taken the
-# registers that any port reaches through logic, against the mean of every
-# register: it pulled eight free list registers that no timed port path
+# their clocks are not moved for setup. Counted as every register that a
+# port reaches through logic, against the mean of every register, the run
+# on the mended RTL pulled eight free list registers that no timed port path
 # reaches 134 ps earlier, and their setup missed by 18 ps.
 set port_arrivals [port_fix::arrivals]
 set port_mean [port_fix::mean $port_arrivals]

@@ -16,13 +16,28 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 source [file join [file dirname [info script]] rhe_top_strip_route.tcl]
 report_state "first pass"
 
+# ROUTE MARKERS
+# Nets that the first pass's route left with a marker lose their wires and
+# are routed again here, in a new session. On the strip revision's mended
+# RTL the first pass ended with one M2 spacing marker between a read data
+# net and the partition beside it, which sign-off's routing item fails.
+set marked {}
+set report $::env(RESULTS_DIR)/6_fix_drc.rpt
+if {[file exists $report]} {
+  set file [open $report]
+  foreach {source name} [regexp -all -inline {net:(\S+)} [read $file]] { lappend marked $name }
+  close $file
+}
+set marked [lsort -unique $marked]
+puts "route markers: [llength $marked] nets ([join $marked {, }])"
+
 # HOLD
 remove_fillers
 set before [snapshot]
 set made 1000
 global_route -start_incremental
-if {[add_hold_cells] > 0} {
-  place_and_route $before {}
+if {[add_hold_cells] > 0 || [llength $marked] > 0} {
+  place_and_route $before $marked
 } else {
   global_route -end_incremental
 }

@@ -75,6 +75,15 @@ proc place_and_route {before rejoined} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched [$net getName] }
     }
   }
+  if {[file exists $::env(NO_ACCESS_FILE)]} {
+    set file [open $::env(NO_ACCESS_FILE)]
+    foreach pin [split [string trim [read $file]] \n] {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      lappend touched [$net getName]
+      puts "route: $pin had no access point, [$net getName] routed again"
+    }
+    close $file
+  }
   set touched [lsort -unique $touched]
   foreach name $touched {
     set net [$block findNet $name]
@@ -92,23 +101,24 @@ proc place_and_route {before rejoined} {
   global_route -end_incremental
 
   # The router can stop on a pin that it finds with no access point
-  # (DRT-1231), on a net that the ECO left alone: in the strip's seventh
-  # run, a scan enable pin beside new cells. That net's wires are destroyed
-  # and the route is run again, up to three times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::fix/6_fix_drc.rpt -output_maze $::fix/maze.log -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || [llength $pins] == 0} { error $message }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "route: $pin has no access point, [$net getName] routed again"
+  # (DRT-1231), on a net that the ECO left alone: in the strip's run on the
+  # mended RTL, a scan enable pin of a flop with no new cell near it. A
+  # second route in the same session then began from a broken state (15,867
+  # violations after its first pass), so the pins are written to
+  # NO_ACCESS_FILE and the stage runs the script once more, in a new session
+  # that routes those nets again from the start.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::fix/6_fix_drc.rpt -output_maze $::fix/maze.log -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]
+    if {[llength $pins] > 0 && ![file exists $::env(NO_ACCESS_FILE)]} {
+      set file [open $::env(NO_ACCESS_FILE) w]
+      puts $file [join $pins \n]
+      close $file
+      puts "route: [llength $pins] pins with no access point written to $::env(NO_ACCESS_FILE)"
     }
-    global_route -end_incremental
+    error $message
   }
   if {![design_is_routed]} { error "the fix left unrouted nets" }
   foreach {net rule} $rules { $net setNonDefaultRule $rule }

@@ -15,12 +15,16 @@ odb = "$strip/6_final.odb"
 gds = "$strip/6_final.gds"
 
 # FROZEN
-# The start is the frozen top's routed database after its ECO round, which
-# the first outline's own last ECO also starts from. The strip raises the
-# south edge by 5.94 um and the south pins move up with it, so their shapes
-# are the only ones that differ; their order along the edge does not.
+# The reference is the first outline's final database: the revision keeps
+# its logic up to sizes and buffers, and its pins apart from the south ones.
+# The revision's floorplan was taken from the first outline one stage
+# earlier, after its ECO round, and both outlines' last ECOs rebuild the
+# slice load gates' enables in the same way (eco/rhe_top_port_fixes.tcl).
+# The strip raises the south edge by 5.94 um and the south pins move up with
+# it, so their shapes are the only ones that differ; their order along the
+# edge does not.
 [frozen]
-start = "$frozen/round/6_final.odb"
+start = "$frozen/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order"]
 except = ["ahb_*", "clk_core", "clk_fabric", "rst_core_n", "scan_*", "test_mode"]
 reason = "south pins, moved up with the south edge by the host-link controller's strip (5.94 um)"
