@@ -87,9 +87,10 @@ libraries as shipped, the partition's shift SDC at SS read back setup
 +5,555.7 ps and hold +55.9 ps against +5,177.0 ps and +35.8 ps at sign-off,
 and the target failed.
 
-The strip revision's routed database (its ECO round with a last ECO) has a
-full sign-off run in which every check of its own passes (see the README),
-and its views are written by the same target from that database.
+Each outline's final database is its ECO round followed by a last ECO of
+its own (``build/rhe_top/eco`` and ``build/rhe_top_strip/eco``). Both have
+a full sign-off run in which every check passes (see the README), and their
+views are written by the same target from those databases.
 
 Outlines and pins
 -----------------

@@ -734,7 +734,11 @@ round's wires and treats each item where it lies:
   and a port register more than ``LAST_EARLY_PS`` ahead of the mean are
   treated as in the first outline's last ECO (``eco/rhe_top_port_fixes.tcl``),
 * hold ends under ``FIX_HOLD_PS`` get delay cells, before its route and
-  again on its own extraction (``eco/rhe_top_strip_hold.tcl``).
+  again on its own extraction (``eco/rhe_top_strip_hold.tcl``), where the
+  nets that the first route left with a marker are routed again.
+
+A pass whose route stops on a pin with no access point (DRT-1231) runs once
+more in a new session, which routes that pin's net again.
 
 Port registers are those that sign-off counts: the ends of timed paths from
 an input port and the starts of timed paths to an output port, on

@@ -63,6 +63,8 @@ strip, make signoff      ec6a7f3  sign-off      +8.7  0       +6.0  0         0 
 partition, mended RTL    bbfb147  sign-off      +1.3  0       +9.3  0         0      6,230     rebuild_fixes
 top, mended RTL          bbfb147  global route  -3.6  --      --    0         --     --        rebuild_fixes
 top, mended RTL          bbfb147  sign-off      +3.3  0       +4.7  0         0      3,994     rebuild_fixes
+top, last ECO            fbbe3a3  sign-off      +32   0       +7.9  0         0      3,994     last_eco_ports
+strip, mended RTL        fbbe3a3  sign-off      +19   0       +6.2  0         0      4,141     last_eco_ports
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
 
 History
@@ -117,4 +119,7 @@ Mended RTL. Three faults found after netlist freeze were mended in the RTL,
 each with its test (``rtl_fixes``), and every level was laid out again from
 synthesis by one ``make signoff``. The partition and the first outline ended
 SIGNOFF PASS, the partition's power and IR-drop checks running for the first
-time (``rebuild_fixes``).
+time (``rebuild_fixes``). A last ECO on each outline then rebuilt the slice
+load gates' enables and delayed three early slice registers' clocks, and
+the strip revision's ECO gained a route retry and a second route of marked
+nets (``last_eco_ports``).

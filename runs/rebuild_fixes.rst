@@ -213,3 +213,8 @@ gate's enable at -24.2 ps, as in the first outline's round). Its route had 19
 violations left at the fifteenth iteration at 06:34, when this record was
 written. The last ECO, the revision's sign-off, the pin comparison and its
 own checks follow in the same ``make signoff`` and have no result here.
+
+That session ended during the round, which stopped with it. The round ran
+again from its start in the next session (06:49 to 07:52 UTC) and ended
+with one marker, which the last ECO's routes cleared. The last ECO and the
+revision's sign-off are in ``last_eco_ports``.

@@ -13,43 +13,45 @@ the first outline (`rhe_top`) and the south-strip revision (`rhe_top_strip`),
 
 ![First outline after its ECO round (make signoff at bbfb147)](runs/images/rhe_top_route.png)
 
-The design is **not signed off**. Three RTL faults found after netlist
-freeze were mended at `6ea5da5`, `e1f79a6` and `bbfb147`, and every level is
-being laid out again from synthesis by one `make signoff` at `bbfb147`. In
-that run the partition and the first outline end SIGNOFF PASS, and both top
-netlists of the first outline are proved equivalent to the mended RTL. Two
-of the project's own checks miss on the first outline: flat timing reads
--0.9 ps of setup on the slice gate's enable that sign-off reads at +3.3 ps,
-and the own port-skew check reads 52.1 ps against 50 ps where sign-off reads
-46.7 ps (`signoff/pending`). The strip revision's layout on the mended RTL
-had not finished when this was written, so the exit criteria (both
-revisions signed off, kept pins identical, both top netlists equivalent to
-the RTL) are not met.
+The design is **signed off** at `fbbe3a3`: one `make signoff` gave SIGNOFF
+PASS on the partition, the first outline and the strip revision, and every
+own check of the project passed. Both top netlists are proved equivalent to
+the RTL, and the kept west, east and north pins are identical between the
+outlines. Three RTL faults found after netlist freeze were mended at
+`6ea5da5`, `e1f79a6` and `bbfb147`, every level was laid out again from
+synthesis, and each outline ends with a last ECO of its own on its routed
+database (`a797e4b`, `fbbe3a3`, `runs/last_eco_ports.rst`). The run reused
+the stages that its keys found built with the same inputs, so the partition
+and the first outline up to its ECO round come from the layout at
+`bbfb147`; a `make signoff` into an empty build folder has not been
+repeated at `fbbe3a3`.
 
 ## Targets and results
 
-Figures come from `make signoff` into an empty build folder at `bbfb147`
-(`runs/rebuild_fixes.rst`): the sign-off runs with `--record` and the own
-checks on the same databases. The SRAM models are typical-only, so figures
-that rest on an SRAM arc are estimates.
+Figures come from `make signoff` at `fbbe3a3` on the build folder of the
+layout at `bbfb147` (`runs/rebuild_fixes.rst`, `runs/last_eco_ports.rst`):
+the sign-off runs with `--record` and the own checks on the same databases.
+The SRAM models are typical-only, so figures that rest on an SRAM arc are
+estimates.
 
-| target | specification | partition | first outline |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at every level | PASS (28 passed) | PASS (29 passed) |
-| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +1.3 ps, +5,239 ps | +3.3 ps, +690.7 ps |
-| hold at SS and FF | no negative slack | +30.4 ps, +9.3 ps | +21.2 ps, +4.7 ps |
-| flat timing, setup SS / hold FF | no negative slack | | -0.9 ps (open) / +3.7 ps |
-| static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.818% / 0.828% | 1.574% / 1.427% (sums 2.39% / 2.25%) |
-| SRAM power in the IR analysis | 2 mW an SRAM | 2.82 to 5.57 mW | 2.21 to 7.66 mW |
-| port-register skew | 50 ps (5% of the period) | 17.8 ps (own check 20.3 ps) | 46.7 ps (own check 52.1 ps, open) |
-| SLVT share | at most 25% of cells | 0 | 0 (of 208,142 with the partitions) |
-| idle standard-cell power | at most 15% of full load | | 6.0% |
-| channels between partitions | at most 10 um | | 9.984 / 9.960 um |
-| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 |
-| placed cells | about 109,000 in all | 45,530 | 26,022 |
-| DRC and LVS | no error beyond a stock block's | pass | pass |
-| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 |
-| equivalence with the RTL | both top netlists | pass | pass |
+| target | specification | partition | first outline | strip revision |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at every level | PASS (28 passed) | PASS (29 passed) | PASS (31 passed) |
+| setup at SS (func, shift) | no negative slack at 1.0 GHz, 100 MHz shift | +1.3 ps, +5,239 ps | +31.7 ps, +690.7 ps | +18.8 ps, +687.8 ps |
+| hold at SS and FF | no negative slack | +30.4 ps, +9.3 ps | +20.9 ps, +7.9 ps | +7.3 ps, +6.2 ps |
+| flat timing, setup SS / hold FF | no negative slack | | +26.9 ps / +3.7 ps | +18.8 ps / +2.9 ps |
+| static IR drop, VDD / VSS | 3% per rail, shared 1% partition, 2% top | 0.818% / 0.828% | 1.574% / 1.427% (sums 2.39% / 2.25%) | 1.586% / 1.403% (sums 2.40% / 2.23%) |
+| SRAM power in the IR analysis | 2 mW an SRAM | 2.82 to 5.57 mW | 2.21 to 7.66 mW | 2.21 to 7.67 mW |
+| port-register skew | 50 ps (5% of the period) | 17.8 ps (own check 20.3 ps) | 34.6 ps (own check 40.4 ps) | 41.5 ps (own check 41.2 ps) |
+| SLVT share | at most 25% of cells | 0 | 0 (of 208,147 with the partitions) | 0 (of 209,663) |
+| idle standard-cell power | at most 15% of full load | | 6.0% | 6.1% |
+| channels between partitions | at most 10 um | | 9.984 / 9.960 um | 9.984 / 9.960 um |
+| die, about 2:1 | at most 75,000 um2 | 160.3 x 82.1 um | 387.9 x 192.2 um, 74,577 um2 | 387.9 x 186.3 um, 72,272 um2 |
+| placed cells | about 109,000 in all | 45,530 | 26,027 | 27,543 |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
+| long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 | 64.0, 1.000 |
+| equivalence with the RTL | both top netlists | pass | pass | pass |
+| kept pins between outlines | identical on the west, east and north edges | | | 873 identical, 134 south pins moved up by 5.940 um in order |
 
 ## Build and test
 
@@ -77,9 +79,15 @@ whose holding registers a fabric reset could change under the core
 (`e1f79a6`, `bbfb147`), and the synchronized fabric reset in the holding
 registers' load enables (`e1f79a6`). The frozen databases were not kept on
 this machine, so every level is laid out again from synthesis rather than
-by an ECO on them. The ECO scripts in `eco/` are those of the earlier build
-and run unchanged in the new one. The strip revision starts from the new
-first outline's routed database.
+by an ECO on them. After the ECO round of each outline, a last ECO on its
+routed database (`eco/rhe_top_last.tcl`, `eco/rhe_top_strip_fix.tcl`, with
+the shared `eco/rhe_top_port_fixes.tcl`) rebuilds the two slice load gates'
+enables from `ingress_tvalid` so that the port passes one AO21, and gives
+three early slice registers a clock delay. The rebuilt enables keep the
+function of the synthesized netlist, which the equivalence checks prove. The
+strip revision starts from the first outline's database after its ECO
+round, and its logic and kept pins are checked against the first outline's
+final database.
 
 ## Releases
 
@@ -89,15 +97,13 @@ first outline's routed database.
 
 ## Open
 
-- The strip revision on the mended RTL: its flow and sign-off were running
-  when this was written (`runs/rebuild_fixes.rst`). Until it passes, the
-  design is not signed off.
-- The first outline's own flat-timing and port-skew checks, listed with
-  their figures in `signoff/pending`. A trial last ECO (sizing on the worst
-  paths, a clock delay for three early slice registers) closed the skew but
-  gained only about 1 ps of setup (`runs/rebuild_fixes.rst`).
-- The partition's setup margin is +1.3 ps and the first outline's +3.3 ps,
-  with 46.7 ps of port-register skew against 50 ps in sign-off.
+- Margins are small: the partition's setup is +1.3 ps at SS, hold at FF is
+  +7.9 ps on the first outline and +6.2 ps on the strip revision, and flat
+  timing reads +3.7 and +2.9 ps of hold at FF across the partitions'
+  boundary.
+- `make handoff` was last run on the databases of `bbfb147`, before the
+  last ECOs (`runs/rebuild_fixes.rst`); it has not run on the final
+  databases of `fbbe3a3`.
 - The chip grid is assumed (M8 straps at 20 um), since the requirements give
   no bump plan.
 - Five mutants outlive the bench: four of the top's 30 and one of the
