@@ -214,8 +214,25 @@ revision's floorplan comes from the round one stage earlier.
 Not run
 -------
 
-``make handoff`` did not run on the final databases of either outline.
 ``make signoff`` reused the stages that its keys found built, so the
 partition and the first outline up to its ECO round come from the layout
-at ``bbfb147`` (``rebuild_fixes``). The CI rehearsal of ``fbbe3a3`` on a
-clean clone passed (``CI_EXIT=0``).
+at ``bbfb147`` (``rebuild_fixes``). The CI rehearsals of ``fbbe3a3`` and ``0f7fb55`` on a
+clean clone each passed (``CI_EXIT=0``).
+
+Hand-off
+--------
+
+``make handoff`` at ``0f7fb55`` wrote the views of the partition and both
+outlines from the final databases. Each mode and corner's SDC, read back in
+a fresh ``sta`` with the netlist, that corner's Liberty and SPEF, gave the
+sign-off run's worst setup and hold within 0.00 ps, 36 of 36:
+
+.. code-block:: text
+
+   PASS rhe_top func slow setup: read back 31.68 ps, sign-off 31.68 ps, difference +0.00 ps (tolerance 0.5 ps)
+   PASS rhe_top func fast hold: read back 7.91 ps, sign-off 7.91 ps, difference -0.00 ps (tolerance 0.5 ps)
+   PASS rhe_top func slow setup: read back 18.81 ps, sign-off 18.81 ps, difference +0.00 ps (tolerance 0.5 ps)
+   PASS rhe_top func fast hold: read back 6.18 ps, sign-off 6.18 ps, difference -0.00 ps (tolerance 0.5 ps)
+
+The strip revision's design keeps the name ``rhe_top``; the last two lines
+are its own.

@@ -52,6 +52,11 @@ estimates.
 | long-field rate, short rows | 62.7 bytes a cycle, 1 row a cycle | 64.0, 1.000 | 64.0, 1.000 | 64.0, 1.000 |
 | equivalence with the RTL | both top netlists | pass | pass | pass |
 | kept pins between outlines | identical on the west, east and north edges | | | 873 identical, 134 south pins moved up by 5.940 um in order |
+| hand-off SDC read back | sign-off's worst slack within 0.5 ps | 12 of 12 | 12 of 12 | 12 of 12 |
+
+`make handoff` at `0f7fb55` wrote the views of all three levels from these
+databases, and each mode and corner's SDC, read back in a fresh `sta`, gave
+the sign-off run's worst setup and hold slack to within 0.00 ps.
 
 ## Build and test
 
@@ -101,9 +106,6 @@ final database.
   +7.9 ps on the first outline and +6.2 ps on the strip revision, and flat
   timing reads +3.7 and +2.9 ps of hold at FF across the partitions'
   boundary.
-- `make handoff` was last run on the databases of `bbfb147`, before the
-  last ECOs (`runs/rebuild_fixes.rst`); it has not run on the final
-  databases of `fbbe3a3`.
 - The chip grid is assumed (M8 straps at 20 um), since the requirements give
   no bump plan.
 - Five mutants outlive the bench: four of the top's 30 and one of the
