@@ -8,8 +8,9 @@ on the south strip: the first outline and the strip revision, which is 5.94 um
 lower and otherwise keeps its pins. Ports and registers are in the interface
 document and the function in the specification.
 
-The top is not signed off yet. Its open items are listed in the README under
-"Open items and deviations".
+Both outlines and the partition are signed off: ``make signoff`` at
+``fbbe3a3`` ended SIGNOFF TARGET PASS. The README lists what stays open under
+"Open".
 
 Views
 -----
@@ -309,19 +310,26 @@ which is above the requirements' 2 mW an SRAM: 5.57 and 5.55 mW for the
 staging SRAMs and 2.82 mW for the descriptor SRAM. In the top each partition
 is loaded at the 36.09 mW that the partition's own sign-off run measured,
 and each of the top's SRAMs at its Liberty power plus 2 mW (7.57 to 7.66 mW
-for an ingress SRAM, 2.21 mW for a catalog SRAM). The SRAM models are
-typical-only, so every figure here is an estimate.
+for an ingress SRAM, 2.21 mW for a catalog SRAM). The strip revision's own
+sign-off run reads its ingress SRAMs at 7.57 to 7.67 mW under the same
+workload; its catalog SRAMs are at 2.21 mW as in the first outline. The SRAM
+models are typical-only, so every figure here is an estimate.
 
-=========  =====  ================  ================  ========================
-level      share  VDD               VSS               run
-=========  =====  ================  ================  ========================
-top        2%     1.574% (11.0 mV)  1.427% (10.0 mV)  top sign-off in
-                                                      ``make signoff`` at
-                                                      ``bbfb147``
-partition  1%     0.818% (5.7 mV)   0.828% (5.8 mV)   partition sign-off in
-                                                      ``make signoff`` at
-                                                      ``bbfb147``
-=========  =====  ================  ================  ========================
+==============  =====  ================  ================  ===================
+level           share  VDD               VSS               run
+==============  =====  ================  ================  ===================
+top, first      2%     1.574% (11.0 mV)  1.427% (10.0 mV)  top sign-off in
+outline                                                    ``make signoff``
+                                                           at ``bbfb147``
+top, strip      2%     1.586% (11.1 mV)  1.403% (9.8 mV)   strip revision's
+revision                                                   sign-off in
+                                                           ``make signoff``
+                                                           at ``fbbe3a3``
+partition       1%     0.818% (5.7 mV)   0.828% (5.8 mV)   partition sign-off
+                                                           in ``make
+                                                           signoff`` at
+                                                           ``bbfb147``
+==============  =====  ================  ================  ===================
 
 The drops of the two levels add. Against the 3% per rail:
 
@@ -329,9 +337,9 @@ The drops of the two levels add. Against the 3% per rail:
 outline            VDD     VSS     limit
 =================  ======  ======  =====
 first outline      2.39%   2.25%   3%
+strip revision     2.40%   2.23%   3%
 =================  ======  ======  =====
 
-The strip revision's row follows from its own sign-off run on the mended
-RTL, which had not finished when this was written. The partition's worst
-node is at a staging SRAM on VDD and at the descriptor SRAM on VSS. With the top's M7 at 10.8 um the top
-read 2.49%, which is why its M7 straps run at the M6 pitch.
+The partition's worst node is at a staging SRAM on VDD and at the descriptor
+SRAM on VSS. With the top's M7 at 10.8 um the top read 2.49%, which is why
+its M7 straps run at the M6 pitch.
