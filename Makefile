@@ -448,11 +448,20 @@ idle-power:
 flat-timing:
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) scripts/flat_timing.sh
 
+# TWO-LANE BENCH
+# The bench's malformed run, with its stripped-string rows, on the RTL at
+# HASH_LANES = 2 with cases written for two lanes. The bench's other runs
+# hold bounds set for four lanes (runs/two_lane_bench.rst).
+.PHONY: two-lane-bench
+two-lane-bench:
+	FLOW_HOME=$(FLOW_HOME) TWO_LANE_OUT=$(BUILD_DIR)/two_lanes scripts/two_lane_bench.sh
+
 # CI
 # From a clean checkout: the model, the sign-off groups that need no layout,
 # the partition through global placement with its gates, both levels'
-# constraints on their early databases, the X check and the check of the
-# holding registers' loads. A sign-off run that ends OPEN or PARTIAL exits 0.
+# constraints on their early databases, the X check, the check of the
+# holding registers' loads and the two-lane bench. A sign-off run that ends
+# OPEN or PARTIAL exits 0.
 
 .PHONY: ci
 ci:
@@ -467,6 +476,7 @@ ci:
 	signoff run signoff/rhe_top.toml --early $(BUILD_DIR)/rhe_top/results/asap7/rhe_top/base/1_2_yosys.v --out $(BUILD_DIR)/signoff/early_rhe_top
 	scripts/xcheck.sh
 	yosys -q -s scripts/check_held_loads.ys
+	$(MAKE) two-lane-bench
 
 # OWN CHECKS
 # The project's own checks on both levels' databases of one stage (OWN_STAGE,

@@ -123,3 +123,7 @@ time (``rebuild_fixes``). A last ECO on each outline then rebuilt the slice
 load gates' enables and delayed three early slice registers' clocks, and
 the strip revision's ECO gained a route retry and a second route of marked
 nets (``last_eco_ports``).
+
+Two lanes. The bench's malformed and stripped-string rows pass on the RTL at
+``HASH_LANES`` = 2, and fail there with the space strip from before its fix;
+three other runs fail on bounds set for four lanes (``two_lane_bench``).

@@ -33,8 +33,8 @@ RTL          result
 ``6ea5da5``  PASS, 15 of 15
 ===========  =====================================================================
 
-Only four lanes were run. The fix does not depend on the lane count, but the
-two-lane form of the fault is not simulated.
+Only four lanes were run here. The run at two lanes is in
+``two_lane_bench``.
 
 Catalog access cut by a fabric reset (DR-20)
 --------------------------------------------

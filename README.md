@@ -111,8 +111,10 @@ final database.
 - Five mutants outlive the bench: four of the top's 30 and one of the
   partition's 20 control mutants. Each changes only power or latency, which
   the ports do not show (`runs/mutant_survivors.rst`, `runs/rtl_fixes.rst`).
-- The two-lane form of the stripped-string fault is not simulated; the
-  committed cases are for four lanes.
+- The bench's full run passes only at `HASH_LANES` = 4. At two lanes
+  `make two-lane-bench` passes the malformed and stripped-string rows, but
+  three other runs fail on a rate bar and two wait bounds set for four lanes
+  (`runs/two_lane_bench.rst`).
 - The fault in the holding registers' load enables cannot be shown by a
   zero-delay simulation; a Yosys check of the RTL's structure covers it
   (`scripts/check_held_loads.ys`).
