@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`. It ships in two outlines:
 the first outline (`rhe_top`) and the south-strip revision (`rhe_top_strip`),
 5.94 um lower with the same west, east and north pins.
 
-![First outline after its ECO round (make signoff at bbfb147)](runs/images/rhe_top_route.png)
+![First outline, final database after its last ECO (make signoff at fbbe3a3, picture by make layout-image)](runs/images/rhe_top_final.png)
 
 The design is **signed off** at `fbbe3a3`: one `make signoff` gave SIGNOFF
 PASS on the partition, the first outline and the strip revision, and every
