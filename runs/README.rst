@@ -65,6 +65,8 @@ top, mended RTL          bbfb147  global route  -3.6  --      --    0         --
 top, mended RTL          bbfb147  sign-off      +3.3  0       +4.7  0         0      3,994     rebuild_fixes
 top, last ECO            fbbe3a3  sign-off      +32   0       +7.9  0         0      3,994     last_eco_ports
 strip, mended RTL        fbbe3a3  sign-off      +19   0       +6.2  0         0      4,141     last_eco_ports
+partition, empty build   d92254d  sign-off      +1.3  0       +9.3  0         0      6,230     clean_rebuild
+top, empty build         d92254d  sign-off      +32   0       +7.9  0         0      3,994     clean_rebuild
 =======================  =======  ============  ====  ======  ====  ========  =====  ========  =======================
 
 History
@@ -108,7 +110,9 @@ edges' pins and absorbs the 5.94 um strip.
 
 Clean rebuilds. Both levels were rebuilt from an empty build folder with the
 same figures at ``ecbcfcc`` and, on a new machine, at ``d806859``
-(``clean_rebuild``). The limits' change for the partition's SRAM power and
+(``clean_rebuild``). One ``make signoff`` into an empty build folder at
+``d92254d`` wrote the partition's and the first outline's files byte for
+byte as the signed-off run at ``fbbe3a3`` did. The limits' change for the partition's SRAM power and
 the sign-off command's refusal of it are in ``partition_ir_limits``, the
 hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for
 release 1.1, its release runs and its figures in ``release_1_1``. The tests

@@ -104,3 +104,49 @@ top's route stage when this record was written, and the session's end
 stops it. As one command from a clean checkout, it has still not run to its
 end; the top's and the strip revision's databases of this rebuild were not
 judged.
+
+Third clean rebuild, make signoff at d92254d
+--------------------------------------------
+
+``make signoff`` ran as one command in a clean clone of ``d92254d``, whose
+RTL, constraints, flow and ECO scripts are those of the signed-off
+``fbbe3a3``, into an empty build folder on this machine. The design files
+that it wrote came back byte for byte as those of the run at ``fbbe3a3``:
+
+=============================================  =========
+file                                           compared
+=============================================  =========
+partition, placement, tree and route guides    identical
+partition, ECO'd ``6_final.def`` and ``.v``    identical
+top, placement, tree and ``5_route.odb``       identical
+top, ECO round's ``6_final.def`` and ``.v``    identical
+top, last ECO's ``6_final.def`` and ``.v``     identical
+=============================================  =========
+
+The databases and GDS files differ in their bytes only, because they carry
+the date of writing. The sign-off reports of the partition and the first
+outline hold the same status for every item and the same figures, except
+the RTL simulation's run time. The ``lock`` item reads not applicable in the
+clone, which has no locked copy beside it, where the earlier run read pass.
+``--record`` left ``runs/signoff.csv`` unchanged.
+
+==================  =========  =========================================
+part                minutes    result
+==================  =========  =========================================
+partition-flow      62         synthesis to the three timing views
+partition-signoff   10         SIGNOFF PASS, 27 passed, setup +1.27 ps
+                               SS, hold +9.25 ps FF, 36.09 mW
+top-flow            116        synthesis to the last ECO
+top-signoff         22         SIGNOFF PASS, 28 passed, setup +31.7 ps
+                               SS, hold +7.9 ps FF, 226.9 mW
+own-checks          4          OWN CHECKS PASS, the same figures
+idle-power          15         idle ratio 6.0%, IDLE POWER PASS
+flat-timing         5          +26.9 ps setup SS, +3.7 ps hold FF, PASS
+xcheck              0          XCHECK PASS
+==================  =========  =========================================
+
+The strip revision's part (``strip-flow``, then ``strip-signoff``) started
+at 15:31 UTC beside the top's sign-off. Its placement, tree, route and
+``6_final.def`` and ``.v`` before the ECO round were again identical to the
+earlier run's. It was in the ECO round's detailed route when this record was
+written, so its sign-off in this rebuild has no result here.

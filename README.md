@@ -23,8 +23,11 @@ synthesis, and each outline ends with a last ECO of its own on its routed
 database (`a797e4b`, `fbbe3a3`, `runs/last_eco_ports.rst`). The run reused
 the stages that its keys found built with the same inputs, so the partition
 and the first outline up to its ECO round come from the layout at
-`bbfb147`; a `make signoff` into an empty build folder has not been
-repeated at `fbbe3a3`.
+`bbfb147`. A `make signoff` into an empty build folder at `d92254d`, with
+the same design files, wrote the partition's and the first outline's
+netlists and DEF byte for byte as before, and both passed sign-off with the
+same figures. Its strip revision's part had not ended when this was written
+(`runs/clean_rebuild.rst`).
 
 ## Targets and results
 
