@@ -111,7 +111,7 @@ edges' pins and absorbs the 5.94 um strip.
 Clean rebuilds. Both levels were rebuilt from an empty build folder with the
 same figures at ``ecbcfcc`` and, on a new machine, at ``d806859``
 (``clean_rebuild``). One ``make signoff`` into an empty build folder at
-``d92254d`` wrote the partition's and the first outline's files byte for
+``d92254d`` wrote the final netlists and DEF of all three levels byte for
 byte as the signed-off run at ``fbbe3a3`` did. The limits' change for the partition's SRAM power and
 the sign-off command's refusal of it are in ``partition_ir_limits``, the
 hand-off SDCs in ``handoff_sdc``, and the starts of ``make signoff`` for

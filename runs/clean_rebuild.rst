@@ -145,8 +145,10 @@ flat-timing         5          +26.9 ps setup SS, +3.7 ps hold FF, PASS
 xcheck              0          XCHECK PASS
 ==================  =========  =========================================
 
-The strip revision's part (``strip-flow``, then ``strip-signoff``) started
-at 15:31 UTC beside the top's sign-off. Its placement, tree, route and
-``6_final.def`` and ``.v`` before the ECO round were again identical to the
-earlier run's. It was in the ECO round's detailed route when this record was
-written, so its sign-off in this rebuild has no result here.
+The strip revision's flow (``strip-flow``) ran from 15:31 to 18:18 UTC
+beside the top's sign-off, 167 minutes. Its placement, tree, route, ECO round
+and last ECO wrote the same ``6_final.def`` and ``.v`` as the earlier run.
+The last ECO took the same course, a new session after DRT-1231 on the same
+scan enable pin and a second route of one marked net. Its sign-off
+(``strip-signoff``) started at 18:18 UTC and had no result when this record
+was written.

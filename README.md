@@ -26,8 +26,9 @@ and the first outline up to its ECO round come from the layout at
 `bbfb147`. A `make signoff` into an empty build folder at `d92254d`, with
 the same design files, wrote the partition's and the first outline's
 netlists and DEF byte for byte as before, and both passed sign-off with the
-same figures. Its strip revision's part had not ended when this was written
-(`runs/clean_rebuild.rst`).
+same figures. It wrote the strip revision's final netlist and DEF byte for
+byte as before too. That run's strip sign-off had no result when this was
+written (`runs/clean_rebuild.rst`).
 
 ## Targets and results
 
