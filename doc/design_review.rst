@@ -309,9 +309,9 @@ and what followed are below. Results name the revision's run records.
      - ``make signoff``
      - run: ``make rhe_top_strip-signoff`` ran the sign-off, the pin
        check and every own script on the last ECO's database;
-       ``make signoff`` as one command from a clean checkout has not yet
-       reached the revision (``runs/clean_rebuild.rst``,
-       ``runs/release_1_1.rst``)
+       ``make signoff`` as one command into an empty build folder at
+       ``d92254d`` rebuilt the revision byte for byte, and its sign-off
+       there had no result yet (``runs/clean_rebuild.rst``)
    * - S-5
      - The frozen check compares every pin shape but the south pins'. The
        supply pins are the M7 straps, which the new grid shortens by 5.94 um
